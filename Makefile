@@ -27,7 +27,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth kit floorplan place cts route final views early equiv-synth equiv-place ci clean FORCE
+.PHONY: all synth kit floorplan place cts route eco final views early equiv-synth equiv-place ci clean FORCE
 all: place
 
 # Run-time copies of the memory views
@@ -80,7 +80,7 @@ FLOW_DIR := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_DIR)/results/sky130hd/fold_engine/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) YOSYS_EXE=/bin/false
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl macro_placement.tcl io_pins.tcl io_pins_hook.tcl pdn.tcl scan_swap.tcl tie_padding.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl macro_placement.tcl io_pins.tcl io_pins_hook.tcl pdn.tcl after_pdn.tcl channel_rows.tcl scan_swap.tcl tie_padding.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl scan_stitch.tcl after_global_place.tcl place_checks.tcl)
 
 # Outline from the synthesized area
@@ -122,7 +122,7 @@ place: $(BUILD)/flow/place.odb
 
 # Clock tree
 # The tree, the constraints read again on it, and setup and hold repair at both corners
-CTS_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_clock_tree.tcl balance_apb_clock.tcl macro_input_buffers.tcl) checks/clock_report.tcl
+CTS_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_clock_tree.tcl balance_apb_clock.tcl balance_macro_clocks.tcl channel_rows.tcl macro_pin_buffers.tcl) checks/clock_report.tcl
 SLOW_CORNER_LIBS = $(SLOW_LIB) $(foreach sram,$(SRAMS),$(abspath $(KIT))/$(sram)_TT_1p8V_25C.lib)
 FAST_CORNER_LIBS = $(FAST_LIB) $(foreach sram,$(SRAMS),$(abspath $(KIT))/$(sram)_TT_1p8V_25C_fast.lib)
 
@@ -157,25 +157,38 @@ cts: $(BUILD)/flow/cts.odb
 # Routing
 # Detailed routing starts only when the last global route leaves congestion on at most 1% of the
 # routing cells. It keeps the flow's four threads, because eight gave no shorter run.
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_global_route.tcl macro_input_buffers.tcl) checks/congestion_check.tcl
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_global_route.tcl macro_pin_buffers.tcl) checks/congestion_check.tcl
 REPORTS := $(FLOW_DIR)/reports/sky130hd/fold_engine/base
 DIE_SIZE = $(shell awk '/^export DIE_AREA/ { print $$6 - $$4, $$7 - $$5 }' $(BUILD)/flow/outline.mk)
 
 $(BUILD)/flow/route.key: FORCE $(BUILD)/flow/cts.odb
 	$(call write_key,$(BUILD)/flow/cts.odb flow/config.mk $(ROUTE_SCRIPTS))
 
-$(BUILD)/flow/route.odb: $(BUILD)/flow/route.key
+$(BUILD)/flow/detail_route.odb: $(BUILD)/flow/route.key
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
 	cp $(BUILD)/flow/cts.odb $(RESULTS)/4_cts.odb
 	cp $(BUILD)/flow/cts.sdc $(RESULTS)/4_cts.sdc
 	$(FLOW) do-5_1_grt
-	tclsh checks/congestion_check.tcl $(REPORTS)/congestion_post_macro_inputs.rpt $(DIE_SIZE) 1.0
+	tclsh checks/congestion_check.tcl $(REPORTS)/congestion_post_macro_pins.rpt $(DIE_SIZE) 1.0
 	$(FLOW) do-5_2_route
+	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/flow/detail_route.sdc
+	cp $(RESULTS)/5_2_route.odb $@
+
+# Repair on extracted wires, then fill
+$(BUILD)/flow/eco.key: FORCE $(BUILD)/flow/detail_route.odb
+	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl)
+
+$(BUILD)/flow/route.odb: $(BUILD)/flow/eco.key
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	cp $(BUILD)/flow/detail_route.odb $(RESULTS)/5_2_route.odb
+	cp $(BUILD)/flow/detail_route.sdc $(RESULTS)/5_1_grt.sdc
+	ROUTED_RC_RULES=$(RC_RULES).max.calibre $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_routed_repair
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(BUILD)/flow/route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-route: $(BUILD)/flow/route.odb
+route: $(BUILD)/flow/detail_route.odb
+eco: $(BUILD)/flow/route.odb
 
 # Final layout
 # The pin shapes are copied from datatype 16 to 20, so that wires drawn to them at the next level meet.
@@ -232,13 +245,48 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-place: $(PLACED_NETLIST)
 	SCAN=1 $(EQUIV_RUN) $(BUILD)/eq/place $(PLACED_NETLIST) "" $(RTL)
 
+# Own checks on the final layout and netlists
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach sram,$(SRAMS),$(abspath $(KIT))/$(sram).lef)
+.PHONY: spare-check scan-shift reset-sim own-checks signoff
+spare-check: $(FINAL_DEF)
+	SPARE_CHECK_LAYOUT=$(abspath $(FINAL_DEF)) SPARE_CHECK_LEFS="$(LAYOUT_LEFS)" \
+	  $(PNR_BATCH) checks/spare_check.tcl 2>&1 | tee $(BUILD)/flow/spare_check.log
+
+scan-shift: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan_shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) \
+	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt SCAN_SHIFT_LOG=$(BUILD)/dft/scan_shift_final.log
+
+reset-sim: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(SYNTH_NETLIST) \
+	  RESET_SIM_LOG=$(BUILD)/reset_sim/synth.log
+	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(FINAL_NETLIST) \
+	  RESET_SIM_LOG=$(BUILD)/reset_sim/final.log
+
+# Every own check runs, and the target fails if any failed.
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The whole build from a clean checkout to GDS, the sign-off run and the own checks
+signoff: $(FINAL_DEF)
+	@status=0; \
+	signoff run signoff/fold_engine.toml --out $(BUILD)/signoff/fold_engine || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # Continuous integration
 # Every step runs, and the run fails if any step failed.
 CI_STEPS := signoff-front synth place equiv-place early floorplan-check
 AFTER_PLACE := equiv-place early floorplan-check
 .PHONY: signoff-front floorplan-check
 signoff-front:
-	signoff run signoff/fold_engine.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_front
+	signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_front
 
 # The floorplan check reads the placed DEF and the top routing layer of the flow's settings.
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)

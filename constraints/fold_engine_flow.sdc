@@ -9,7 +9,16 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set constraints [file dirname [info script]]
 source [file join $constraints fold_engine_electrical.sdc]
 source [file join $constraints fold_engine_budgets.sdc]
-source [file join $constraints fold_engine_crossings.sdc]
+
+# Crossings
+# The bounds are those of the mission modes. Where those drop the hold check across the two clocks, this
+# set checks it against the same edge, as in shift, where the tester drives both clocks from one edge,
+# so that the flow repairs hold on the crossings too.
+set core_period [get_property [get_clocks clk] period]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_min_delay 0.0 -from [get_clocks pclk] -to [get_clocks clk]
+set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks pclk]
 
 # Test inputs
 # test_mode and scan_en get no case analysis here, so that the scan shift paths are timed on the core

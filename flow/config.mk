@@ -41,6 +41,7 @@ export MAX_ROUTING_LAYER = met5
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macro_placement.tcl
 export FOOTPRINT_TCL = $(SCRIPTS)/io_pins_hook.tcl
 export PDN_TCL = $(SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(SCRIPTS)/after_pdn.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 
 # Placement

@@ -12,8 +12,12 @@ read_sdc $::env(FOLD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] macro_input_buffers.tcl]
+# Channel rows back for the buffers at the memory pins
+set ::channel_rows restore
+source [file join [file dirname [info script]] channel_rows.tcl]
+source [file join [file dirname [info script]] macro_pin_buffers.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] balance_macro_clocks.tcl]
 
 repair_timing_helper
 

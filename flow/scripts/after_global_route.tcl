@@ -1,10 +1,10 @@
-# Memory inputs after repair
+# Memory pins after repair
 # Repair on the global routes adds buffers of its own in front of memory pins, some of them far away,
-# so the memory inputs are buffered once more before the antennas are repaired.
+# so the memory pins are buffered once more before the antennas are repaired.
 global_route -start_incremental
-source [file join [file dirname [info script]] macro_input_buffers.tcl]
+source [file join [file dirname [info script]] macro_pin_buffers.tcl]
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_inputs.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_pins.rpt
 
 # Antenna repair on the global routes
 # The ratio margin leaves room for the detours that detailed routing adds, and the memory input pins

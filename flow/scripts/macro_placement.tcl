@@ -105,60 +105,6 @@ foreach {inst x y orientation} $placements {
 # each fence region and then diverges.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Channels
-# Every pair of macros side by side in one row, with a gap of at most 60 um, leaves a channel
-# between their halos. The rows are taken out of it. A soft placement blockage would serve too,
-# but the global placer counts every placement blockage against each fence region and then
-# diverges (GPL-0305), so the channel is kept clear of cells by having no rows.
-proc remove_rows {x0 y0 x1 y1} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-            continue
-        }
-        set site [$row getSite]
-        set step [$row getSpacing]
-        lassign [$row getOrigin] origin_x origin_y
-        set name [$row getName]
-        set orient [$row getOrient]
-        set last_x [expr {$origin_x + [$row getSiteCount] * $step}]
-        odb::dbRow_destroy $row
-        set left_count [expr {($x0 - $origin_x) / $step}]
-        if {$left_count > 0} {
-            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
-                $left_count $step
-        }
-        set right_x [expr {$origin_x + (($x1 - $origin_x + $step - 1) / $step) * $step}]
-        set right_count [expr {($last_x - $right_x) / $step}]
-        if {$right_count > 0} {
-            odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL \
-                $right_count $step
-        }
-    }
-}
-
-set macros [lmap {inst x y orientation} $placements {set inst}]
-set channel_count 0
-foreach left $macros {
-    foreach right $macros {
-        set left_box [$left getBBox]
-        set right_box [$right getBBox]
-        set gap [expr {([$right_box xMin] - [$left_box xMax]) / double($dbu)}]
-        if {$gap <= 0 || $gap > 60.0} {
-            continue
-        }
-        set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
-        set top [expr {min([$left_box yMax], [$right_box yMax])}]
-        if {$top <= $bottom} {
-            continue
-        }
-        set margin [expr {round($halo * $dbu)}]
-        remove_rows [expr {[$left_box xMax] + $margin}] $bottom [expr {[$right_box xMin] - $margin}] $top
-        incr channel_count
-    }
-}
-puts "macro_placement: $channel_count channels cleared of rows"
 
 # Band fences
 # The registers and the self-test have no pins of their own. They are fenced into the middle of

@@ -251,10 +251,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low. Its driver goes once the port moves to the chain.
+  # The RTL ties scan_out low. Its driver goes once the port moves to the chain, and with it the buffer
+  # that the flow put on the port, so the chain ends on a buffer of its own beside the pin.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
+  lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set inset [expr {15 * [$block getDbUnitsPerMicron]}]
+  $port_buffer setLocation [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+    [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$port_buffer findITerm X] connect $net
   $scan_out connect $net
+  $port_buffer setDoNotTouch 1
   while {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     set driver ""
