@@ -312,3 +312,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(BUILD)/eq
 
 FORCE:
+
+# Trial of B0 change (a) on the routed layout
+include eco/b0_trial.mk
