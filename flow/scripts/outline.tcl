@@ -41,12 +41,15 @@ if {[string is double -strict $source]} {
     exit 1
 }
 
-# The column of rows beside the group map is 250 um wide by default. At 60 um, the least that
+# The column of rows beside the group map is 270 um wide by default. At 60 um, the least that
 # holds a column of logic, global routing of the first synthesis overflowed 10% of the die around
-# the group map, and at 250 um under 1%.
+# the group map, and at 250 um under 1%. The routed layout at 250 um still overflowed 129 tracks along
+# the group map's west face, with 887 nets through the pocket's mouth against a limit of 860. At 280 um
+# the north row's met5 straps fall 6.9 um from the south row's and the grid builder drops the south
+# row's ground straps, while at 270 um the two sets stay 13.8 um apart.
 set scan_area 0.0
 set spare_area 0.0
-set map_column 250.0
+set map_column 270.0
 set output ""
 foreach {option value} [lrange $argv 1 end] {
     switch -- $option {
