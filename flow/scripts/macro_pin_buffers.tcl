@@ -36,7 +36,13 @@ proc outside_point {inst pin_x pin_y clearance} {
     [list [expr {$right - $pin_x}] [expr {$right + $clearance}] $pin_y] \
     [list [expr {$pin_y - $bottom}] $pin_x [expr {$bottom - $clearance}]] \
     [list [expr {$top - $pin_y}] $pin_x [expr {$top + $clearance}]]]
-  lrange [lindex [lsort -real -index 0 $edges] 0] 1 2
+  lassign [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2] x y
+
+  # A strip narrower than the clearance keeps the cell inside the core.
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [to_microns [$core xMin]] + 3.0), [to_microns [$core xMax]] - 3.0)}]
+  set y [expr {min(max($y, [to_microns [$core yMin]] + 3.0), [to_microns [$core yMax]] - 3.0)}]
+  list $x $y
 }
 
 set buffered_inputs 0

@@ -4,6 +4,7 @@ set chain_count 8
 set main_clock clk
 set tail_clock pclk
 set synchronizer_first_stage {first_stage}
+set tail_end {^u_core_active_sync[./]second_stage}
 
 proc scan_micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -208,6 +209,22 @@ if {$tail_chain >= 0} {
     lassign [lrange $cell 1 2] x y
   }
   set tail [scan_safe_end $tail $synchronizer_first_stage]
+
+  # The tail chain's scan_out is timed on clk but driven from pclk, and sign-off takes that crossing
+  # from one named register. The pclk segment therefore always ends on the core-active synchronizer's
+  # second stage, whatever order the placement gives.
+  set last_index -1
+  for {set index 0} {$index < [llength $tail]} {incr index} {
+    if {[regexp $tail_end [[lindex $tail $index 0] getName]]} {
+      set last_index $index
+    }
+  }
+  if {$last_index < 0} {
+    utl::error FLW 928 "no pclk register matches $tail_end for the end of the tail chain"
+  }
+  set keep [lindex $tail $last_index]
+  set tail [lreplace $tail $last_index $last_index]
+  lappend tail $keep
 }
 
 # Stitch
