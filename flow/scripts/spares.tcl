@@ -3,7 +3,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set spare_share 0.02
-set spare_reach 120.0
+set spare_reach 142.0
+set site_step 10.0
+set bin_size 10.0
 set heap_cluster_groups 16
 set heap_cluster_radius 50.0
 set status_groups 2
@@ -56,8 +58,6 @@ proc is_register {inst} {
 
 # Core and keep-outs
 set core [$block getCoreArea]
-set ::spare_core_box [list [micron [$core xMin]] [micron [$core yMin]] [micron [$core xMax]] [micron [$core yMax]]]
-
 set ::spare_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -73,33 +73,203 @@ foreach blockage [$block getBlockages] {
     [micron [$box xMax]] [micron [$box yMax]]]
 }
 
-# Moves a point out of macros, halos and blockages and inside the core, leaving room for
-# a whole group.
-proc legal_point {x y} {
-  lassign $::spare_core_box core_x0 core_y0 core_x1 core_y1
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set x [expr {min(max($x, $core_x0 + 14.0), $core_x1 - 14.0)}]
-    set y [expr {min(max($y, $core_y0 + 6.0), $core_y1 - 6.0)}]
-    set moved 0
-    foreach box $::spare_keepouts {
-      lassign $box x0 y0 x1 y1
-      set x0 [expr {$x0 - 12.0}]
-      set x1 [expr {$x1 + 12.0}]
-      set y0 [expr {$y0 - 6.0}]
-      set y1 [expr {$y1 + 6.0}]
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        set best [lindex [lsort -real -index 0 $exits] 0]
-        lassign $best -> x y
-        set moved 1
-      }
-    }
-    if {!$moved} {
-      break
+# Rows as they are now
+# The channel rows are out until after the clock tree, so a group set down in a channel or over a
+# macro is carried off to the nearest row by the detailed placer, up to 300 um away. Sites are
+# therefore taken on existing rows only.
+set row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::row_height [micron $row_height_dbu]
+set ::row_origin 1e9
+foreach row [$block getRows] {
+  set ::row_origin [expr {min($::row_origin, [micron [[$row getBBox] yMin]])}]
+}
+array set ::row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {round(([micron [$box yMin]] - $::row_origin) / $::row_height)}]
+  lappend ::row_spans($index) [list [micron [$box xMin]] [micron [$box xMax]]]
+}
+foreach index [array names ::row_spans] {
+  set merged {}
+  foreach span [lsort -real -index 0 $::row_spans($index)] {
+    lassign $span x0 x1
+    if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1] + 0.01} {
+      lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+    } else {
+      lappend merged $span
     }
   }
-  return [list $x $y]
+  set ::row_spans($index) $merged
+}
+
+# Runs of rows with the same spans, as rectangles
+set ::row_boxes {}
+set open_boxes [dict create]
+set previous ""
+foreach index [lsort -integer [array names ::row_spans]] {
+  set next_boxes [dict create]
+  foreach span $::row_spans($index) {
+    if {$previous ne "" && $index == $previous + 1 && [dict exists $open_boxes $span]} {
+      dict set next_boxes $span [dict get $open_boxes $span]
+    } else {
+      dict set next_boxes $span [expr {$::row_origin + $index * $::row_height}]
+    }
+  }
+  dict for {span bottom} $open_boxes {
+    if {![dict exists $next_boxes $span] || [dict get $next_boxes $span] != $bottom} {
+      lappend ::row_boxes [list [lindex $span 0] $bottom [lindex $span 1] \
+        [expr {$::row_origin + ($previous + 1) * $::row_height}]]
+    }
+  }
+  set open_boxes $next_boxes
+  set previous $index
+}
+dict for {span bottom} $open_boxes {
+  lappend ::row_boxes [list [lindex $span 0] $bottom [lindex $span 1] \
+    [expr {$::row_origin + ($previous + 1) * $::row_height}]]
+}
+
+proc on_row {x y} {
+  set index [expr {int(floor(($y - $::row_origin) / $::row_height))}]
+  if {![info exists ::row_spans($index)]} {
+    return 0
+  }
+  foreach span $::row_spans($index) {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest point on a row, where legalization will take a cell that global placement left over a
+# macro, a halo or a channel
+proc row_point {x y} {
+  if {[on_row $x $y]} {
+    return [list $x $y]
+  }
+  set best {}
+  set best_distance 1e9
+  foreach box $::row_boxes {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0 + 1.0), $x1 - 1.0)}]
+    set py [expr {min(max($y, $y0 + $::row_height / 2), $y1 - $::row_height / 2)}]
+    set d [expr {hypot($px - $x, $py - $y)}]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+# Group outline about its site, which lies on the boundary between its two rows
+set column_width 4.6
+set group_left -11.0
+set group_right 0.0
+foreach {kind master_name column row} $spare_kinds {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 914 "$master_name not in the libraries"
+  }
+  set group_right [expr {max($group_right, $group_left + $column * $column_width + [micron [$master getWidth]])}]
+}
+
+proc group_fits {x y left right} {
+  set upper [expr {round(($y - $::row_origin) / $::row_height)}]
+  foreach index [list [expr {$upper - 1}] $upper] {
+    if {![info exists ::row_spans($index)]} {
+      return 0
+    }
+    set inside 0
+    foreach span $::row_spans($index) {
+      if {$x + $left - 1.0 >= [lindex $span 0] && $x + $right + 1.0 <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  set y0 [expr {$y - $::row_height}]
+  set y1 [expr {$y + $::row_height}]
+  foreach box $::spare_keepouts {
+    lassign $box kx0 ky0 kx1 ky1
+    if {$x + $right > $kx0 && $x + $left < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Candidate sites, every site_step along every second row boundary
+set candidates {}
+foreach index [lsort -integer [array names ::row_spans]] {
+  if {$index % 2 == 0 || ![info exists ::row_spans([expr {$index - 1}])]} {
+    continue
+  }
+  set y [expr {$::row_origin + $index * $::row_height}]
+  foreach span $::row_spans($index) {
+    lassign $span x0 x1
+    for {set x [expr {ceil(($x0 - $group_left) / $site_step) * $site_step}]} {$x + $group_right < $x1} {set x [expr {$x + $site_step}]} {
+      if {[group_fits $x $y $group_left $group_right]} {
+        lappend candidates [list $x $y wide]
+      }
+    }
+  }
+}
+
+# Narrow groups
+# The edge strips are too narrow for a group of two rows, but the pass-through's port buffers stand
+# there. A group of four rows, 13 um wide, fits between a halo and the core edge.
+set narrow_half 7.0
+set narrow_layout {
+  nand2 {0.0 0}  nor2 {2.3 0}  aoi21 {4.6 0}  inv {7.4 0}
+  mux2 {0.0 1}  xor2 {5.0 1}  buf {9.2 1}  tie {11.5 1}
+  flop0 {0.0 2}
+  flop1 {0.0 3}
+}
+foreach index [lsort -integer [array names ::row_spans]] {
+  if {$index % 2 == 0} {
+    continue
+  }
+  set y [expr {$::row_origin + $index * $::row_height}]
+  set common {}
+  for {set row [expr {$index - 2}]} {$row <= $index + 1} {incr row} {
+    if {![info exists ::row_spans($row)]} {
+      set common {}
+      break
+    }
+    if {$row == $index - 2} {
+      set common $::row_spans($row)
+      continue
+    }
+    set overlap {}
+    foreach a $common {
+      foreach b $::row_spans($row) {
+        set x0 [expr {max([lindex $a 0], [lindex $b 0])}]
+        set x1 [expr {min([lindex $a 1], [lindex $b 1])}]
+        if {$x1 > $x0} {
+          lappend overlap [list $x0 $x1]
+        }
+      }
+    }
+    set common $overlap
+  }
+  foreach span $common {
+    lassign $span x0 x1
+    if {$x1 - $x0 < 2 * $narrow_half + 1.0} {
+      continue
+    }
+    for {set x [expr {$x0 + $narrow_half + 0.5}]} {$x + $narrow_half + 0.5 <= $x1} {set x [expr {$x + $site_step}]} {
+      if {![group_fits $x $y $group_left $group_right]} {
+        lappend candidates [list $x $y narrow]
+      }
+    }
+  }
+}
+if {[llength $candidates] == 0} {
+  utl::error FLW 915 "no row has room for a spare group"
 }
 
 # Nets the spares hang on
@@ -117,8 +287,7 @@ if {$scan_enable_net eq ""} {
 }
 
 # Logic cells and anchors
-# Global placement can leave a cell over a macro edge. Its position is taken where
-# legalization will put it, out of the keep-out.
+# These are the cells that the spare check measures, taken where legalization will put them.
 set logic_cells {}
 set heap_compare {}
 set status_register {}
@@ -130,35 +299,13 @@ foreach inst [$block getInsts] {
   if {[regexp {__(tap|fill|decap|diode|conb)} [$master getName]]} {
     continue
   }
-  lappend logic_cells [legal_point {*}[inst_center $inst]]
+  lappend logic_cells [row_point {*}[inst_center $inst]]
   set name [$inst getName]
   if {[is_register $inst] && [regexp {^u_heap[./].*(left|right)_child} $name]} {
     lappend heap_compare $inst
   }
   if {[is_register $inst] && [regexp $status_pattern $name]} {
     lappend status_register $inst
-  }
-}
-# Repair, the clock tree and hold fixing add cells after this step, some of them where no
-# logic sits yet (long wires over empty rows, port buffers by the pins). The rows are
-# therefore sampled every 20 um and covered along with the pins.
-set row_step [expr {max(1, int(20.0 / [micron [[[lindex [$block getRows] 0] getSite] getHeight]]))}]
-set row_index 0
-foreach row [$block getRows] {
-  if {$row_index % $row_step == 0} {
-    set box [$row getBBox]
-    set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
-    for {set x [expr {[micron [$box xMin]] + 10.0}]} {$x < [micron [$box xMax]]} {set x [expr {$x + 20.0}]} {
-      lappend logic_cells [legal_point $x $y]
-    }
-  }
-  incr row_index
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    lappend logic_cells [legal_point [micron [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                     [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
 }
 
@@ -170,9 +317,9 @@ if {[llength $status_register] == 0} {
 }
 
 # A centroid that falls on a macro, with registers on both of its faces, is moved to the
-# nearest free edge, where the compare logic has to sit.
-set heap_center [legal_point {*}[centroid $heap_compare]]
-set status_center [legal_point {*}[centroid $status_register]]
+# nearest row, where the compare logic has to sit.
+set heap_center [row_point {*}[centroid $heap_compare]]
+set status_center [row_point {*}[centroid $status_register]]
 utl::report [format "spares: heap compare %d registers at (%.1f, %.1f), status %d registers at (%.1f, %.1f)" \
   [llength $heap_compare] {*}$heap_center [llength $status_register] {*}$status_center]
 
@@ -192,13 +339,50 @@ proc distance {a b} {
 
 set sites {}
 
+# Two groups overlap when they share a column of rows
+proc sites_clash {a b width} {
+  set half_a [expr {[lindex $a 2] eq "narrow" ? 2.0 : 1.0}]
+  set half_b [expr {[lindex $b 2] eq "narrow" ? 2.0 : 1.0}]
+  expr {abs([lindex $a 0] - [lindex $b 0]) < $width
+        && abs([lindex $a 1] - [lindex $b 1]) < ($half_a + $half_b) * $::row_height - 0.01}
+}
+
+# Free candidate nearest to a point, clear of the groups already placed
+proc free_site {point} {
+  upvar candidates candidates sites sites group_left group_left group_right group_right
+  set width [expr {$group_right - $group_left + 2.0}]
+  set best {}
+  set best_distance 1e9
+  foreach candidate $candidates {
+    set d [distance $candidate $point]
+    if {$d >= $best_distance} {
+      continue
+    }
+    set clear 1
+    foreach site $sites {
+      if {[sites_clash $site $candidate $width]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best_distance $d
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 916 [format "no free spare site near (%.1f, %.1f)" {*}$point]
+  }
+  return $best
+}
+
 # Sunflower around the heap compare so that every key bit of the change has a group close by
 set golden_angle [expr {acos(-1) * (3.0 - sqrt(5.0))}]
 for {set index 0} {$index < $heap_cluster_groups} {incr index} {
   set radius [expr {$heap_cluster_radius * sqrt(($index + 0.5) / $heap_cluster_groups)}]
   set angle [expr {$index * $golden_angle}]
-  lappend sites [legal_point [expr {[lindex $heap_center 0] + $radius * cos($angle)}] \
-                             [expr {[lindex $heap_center 1] + $radius * sin($angle)}]]
+  lappend sites [free_site [list [expr {[lindex $heap_center 0] + $radius * cos($angle)}] \
+                                 [expr {[lindex $heap_center 1] + $radius * sin($angle)}]]]
 }
 
 set near_status 0
@@ -209,13 +393,104 @@ foreach site $sites {
 }
 for {set index $near_status} {$index < $status_groups} {incr index} {
   set angle [expr {$index * $golden_angle}]
-  lappend sites [legal_point [expr {[lindex $status_center 0] + 25.0 * cos($angle)}] \
-                             [expr {[lindex $status_center 1] + 25.0 * sin($angle)}]]
+  lappend sites [free_site [list [expr {[lindex $status_center 0] + 25.0 * cos($angle)}] \
+                                 [expr {[lindex $status_center 1] + 25.0 * sin($angle)}]]]
 }
 
-# Cover the logic: each new group goes to the middle of the uncovered cells around the
-# farthest one. Once every cell is in reach, groups are added at the farthest cell until
-# the share is met.
+# Logic cells counted on a grid of bins
+# A bin is covered when its centre is in reach, so the reach is cut by half a bin diagonal.
+set bin_reach [expr {$spare_reach - $bin_size / sqrt(2.0)}]
+array set ::uncovered {}
+foreach cell $logic_cells {
+  lassign $cell x y
+  incr ::uncovered([expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}])
+}
+
+# Bins within reach of a site that are still uncovered
+proc uncovered_bins {site reach size} {
+  lassign $site x y
+  set bins {}
+  for {set row [expr {int(floor(($y - $reach) / $size))}]} {$row <= int(floor(($y + $reach) / $size))} {incr row} {
+    set dy [expr {($row + 0.5) * $size - $y}]
+    if {abs($dy) > $reach} {
+      continue
+    }
+    set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+    set first [expr {int(ceil(($x - $half) / $size - 0.5))}]
+    set last [expr {int(floor(($x + $half) / $size - 0.5))}]
+    for {set column $first} {$column <= $last} {incr column} {
+      if {[info exists ::uncovered($column,$row)]} {
+        lappend bins $column,$row
+      }
+    }
+  }
+  return $bins
+}
+
+proc bin_weight {bins} {
+  set weight 0
+  foreach bin $bins {
+    incr weight $::uncovered($bin)
+  }
+  return $weight
+}
+
+foreach site $sites {
+  foreach bin [uncovered_bins $site $bin_reach $bin_size] {
+    unset ::uncovered($bin)
+  }
+}
+
+# Greedy cover
+# Each new group goes to the candidate that reaches the most uncovered logic cells. A candidate's
+# count only falls as groups are added, so it is counted again only when it comes to the top.
+set queue {}
+set index 0
+foreach candidate $candidates {
+  lappend queue [list [bin_weight [uncovered_bins $candidate $bin_reach $bin_size]] $index]
+  incr index
+}
+set queue [lsort -integer -decreasing -index 0 $queue]
+set footprint [expr {$group_right - $group_left + 2.0}]
+while {[array size ::uncovered] > 0 && [llength $queue] > 0} {
+  set index [lindex $queue 0 1]
+  set queue [lrange $queue 1 end]
+  set candidate [lindex $candidates $index]
+  set clear 1
+  foreach site $sites {
+    if {[sites_clash $site $candidate $footprint]} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} {
+    continue
+  }
+  set bins [uncovered_bins $candidate $bin_reach $bin_size]
+  set weight [bin_weight $bins]
+  if {$weight == 0} {
+    continue
+  }
+  if {[llength $queue] > 0 && $weight < [lindex $queue 0 0]} {
+    set position [lsearch -bisect -integer -decreasing -index 0 $queue $weight]
+    set queue [linsert $queue [expr {$position + 1}] [list $weight $index]]
+    continue
+  }
+  lappend sites $candidate
+  foreach bin $bins {
+    unset ::uncovered($bin)
+  }
+}
+if {[array size ::uncovered] > 0} {
+  foreach bin [lrange [lsort [array names ::uncovered]] 0 9] {
+    lassign [split $bin ,] column row
+    utl::report [format "spares: uncovered bin at (%.0f, %.0f)" [expr {($column + 0.5) * $bin_size}] [expr {($row + 0.5) * $bin_size}]]
+  }
+  utl::error FLW 917 "[array size ::uncovered] bins of logic cells out of reach of every spare site"
+}
+set covering_groups [llength $sites]
+
+# Groups beyond the cover go to the logic cell farthest from a group, until the share is met.
 set reach {}
 foreach cell $logic_cells {
   set nearest 1e9
@@ -224,8 +499,7 @@ foreach cell $logic_cells {
   }
   lappend reach $nearest
 }
-
-while {1} {
+while {[llength $sites] < $group_target} {
   set farthest 0
   set farthest_distance -1.0
   set index 0
@@ -236,32 +510,7 @@ while {1} {
     }
     incr index
   }
-  if {$farthest_distance <= $spare_reach && [llength $sites] >= $group_target} {
-    break
-  }
-
-  set seed [lindex $logic_cells $farthest]
-  if {$farthest_distance > $spare_reach} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach cell $logic_cells value $reach {
-      if {$value > $spare_reach && [distance $cell $seed] <= $spare_reach} {
-        set sum_x [expr {$sum_x + [lindex $cell 0]}]
-        set sum_y [expr {$sum_y + [lindex $cell 1]}]
-        incr count
-      }
-    }
-    set site [legal_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    if {[distance $site $seed] > $spare_reach} {
-      set site [legal_point {*}$seed]
-    }
-  } else {
-    set site [legal_point {*}$seed]
-  }
-  if {[distance $site $seed] > $spare_reach} {
-    utl::error FLW 915 [format "no legal spare site within reach of the cell at (%.1f, %.1f)" {*}$seed]
-  }
+  set site [free_site [lindex $logic_cells $farthest]]
   lappend sites $site
 
   set updated {}
@@ -273,12 +522,10 @@ while {1} {
 
 # Build the groups
 set site_width [micron [[[lindex [$block getRows] 0] getSite] getWidth]]
-set row_height [micron [[[lindex [$block getRows] 0] getSite] getHeight]]
-set column_width 4.6
 
 set group_index 0
 foreach site $sites {
-  lassign $site center_x center_y
+  lassign $site center_x center_y shape
   set prefix "spare_g${group_index}"
   set low_net [odb::dbNet_create $block "${prefix}_low"]
   set high_net [odb::dbNet_create $block "${prefix}_high"]
@@ -289,8 +536,14 @@ foreach site $sites {
       utl::error FLW 914 "$master_name not in the libraries"
     }
     set inst [odb::dbInst_create $block $master "${prefix}_${kind}"]
-    set x [expr {$center_x - 11.0 + $column * $column_width}]
-    set y [expr {$center_y - $row_height + $row * $row_height}]
+    if {$shape eq "narrow"} {
+      set place [dict get $narrow_layout $kind]
+      set x [expr {$center_x - $narrow_half + [lindex $place 0]}]
+      set y [expr {$center_y - 2 * $::row_height + [lindex $place 1] * $::row_height}]
+    } else {
+      set x [expr {$center_x + $group_left + $column * $column_width}]
+      set y [expr {$center_y - $::row_height + $row * $::row_height}]
+    }
     $inst setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
 
