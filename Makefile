@@ -122,7 +122,8 @@ place: $(BUILD)/flow/place.odb
 
 # Clock tree
 # The tree, the constraints read again on it, and setup and hold repair at both corners
-CTS_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_clock_tree.tcl balance_apb_clock.tcl balance_macro_clocks.tcl channel_rows.tcl macro_pin_buffers.tcl) checks/clock_report.tcl
+CTS_DEF := $(BUILD)/flow/fold_engine_cts.def
+CTS_SCRIPTS := $(addprefix flow/scripts/,write_stage_def.tcl tie_padding.tcl after_clock_tree.tcl balance_apb_clock.tcl balance_macro_clocks.tcl channel_rows.tcl macro_pin_buffers.tcl) checks/clock_report.tcl
 SLOW_CORNER_LIBS = $(SLOW_LIB) $(foreach sram,$(SRAMS),$(abspath $(KIT))/$(sram)_TT_1p8V_25C.lib)
 FAST_CORNER_LIBS = $(FAST_LIB) $(foreach sram,$(SRAMS),$(abspath $(KIT))/$(sram)_TT_1p8V_25C_fast.lib)
 
@@ -151,6 +152,9 @@ $(BUILD)/flow/cts.odb: $(BUILD)/flow/cts.key
 	$(call clock_report,$(RESULTS)/4_cts.odb,cts)
 	cp $(RESULTS)/4_cts.sdc $(BUILD)/flow/cts.sdc
 	cp $(RESULTS)/4_cts.odb $@
+	STAGE_ODB=$(abspath $@) STAGE_DEF=$(abspath $(CTS_DEF)) $(PNR_BATCH) flow/scripts/write_stage_def.tcl
+
+$(CTS_DEF): $(BUILD)/flow/cts.odb
 
 cts: $(BUILD)/flow/cts.odb
 
@@ -219,6 +223,12 @@ $(FINAL_GDS) $(FINAL_NETLIST) $(PICTURE): $(FINAL_DEF)
 
 final: $(FINAL_DEF)
 
+# Copy of the layout picture for the run records: make run-picture RUN=route-4
+.PHONY: run-picture
+run-picture: $(PICTURE)
+	test -n "$(RUN)"
+	cp $(PICTURE) runs/$(RUN).png
+
 # Hand-off views
 # Each corner's Liberty and SPEF come from a session with that corner alone, because with both loaded
 # the fast view takes the slow clock-to-output.
@@ -236,8 +246,10 @@ views: $(FINAL_DEF)
 	ls -l $(VIEWS)
 
 # Checks
-early: $(PLACED_DEF)
-	signoff run signoff/fold_engine.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+# The early run reads the database after the clock tree, because the channel rows and their taps are out
+# while cells are placed.
+early: $(CTS_DEF)
+	signoff run signoff/fold_engine.toml --early $(CTS_DEF) --out $(BUILD)/signoff/early
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/eq/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL)
@@ -282,8 +294,8 @@ signoff: $(FINAL_DEF)
 
 # Continuous integration
 # Every step runs, and the run fails if any step failed.
-CI_STEPS := signoff-front synth place equiv-place early floorplan-check
-AFTER_PLACE := equiv-place early floorplan-check
+CI_STEPS := signoff-front synth place cts equiv-place early floorplan-check
+AFTER_PLACE := cts equiv-place early floorplan-check
 .PHONY: signoff-front floorplan-check
 signoff-front:
 	signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_front
