@@ -49,7 +49,8 @@ names the testbench run (``+test=NAME``) or the flow step that covers the case.
      - medium
      - The pclk flops form the tail of one chain behind a lockup latch, capture pulses one clock at a time,
        and the flow leaves scan_en free so that hold repair sees shift paths.
-     - Sign-off slack in shift and capture at the fast corner on the routed layout (not yet run)
+     - Sign-off slack in shift and capture at the fast corner on the routed layout: hold +0.129 ns in
+       both (run route-4)
    * - R6
      - Each victim costs a bitmap fetch and a 512-cycle load, so 20-unit victims with a slow fetch run at
        about 427 cycles per unit.
@@ -70,7 +71,8 @@ names the testbench run (``+test=NAME``) or the flow step that covers the case.
      - high
      - A0 keeps 6 ns of routed setup slack at ss on the compare, at least 16 spare groups lie within 75 um
        of it, and change (a) is tried on the first routed A0.
-     - Placed slack of the compare path (runs table), trial B0 on the first routed A0 (not yet run)
+     - Routed slack of the compare path, 6.310 ns at ss (clock report, run route-4), and the trial of
+       change (a) on the routed A0, 5.067 ns left with 48 spare gates (runs b0-trial-1 and b0-trial-2)
    * - R9
      - At 45% and 1.5:1 the south pocket can come out narrower than the group map with its halos.
      - medium

@@ -50,7 +50,8 @@ from the LEF and the placed DEF::
      - rows cut, no cells or taps
    * - Channel between facing pin edges
      - 60
-     - routes from the outboard banks and the group map, halos included, no rows
+     - routes from the outboard banks and the group map, halos included, rows only after the clock tree,
+       for the memory pin buffers
    * - West and east edge strips
      - 30
      - pass-through port buffers, and the rows that the outer staging faces look at
@@ -64,7 +65,7 @@ from the LEF and the placed DEF::
      - at least 480
      - heap, bitmap scanner and issuer logic, north interface registers
    * - Rows beside the group map
-     - 250
+     - 270
      - the south pocket's logic and the only way from the south pins to the band, see below
 
 Outline
@@ -79,12 +80,12 @@ the macros with their halos and the channels. The core is the larger of two outl
 
 The macro outline is set by its width. Each row holds two edge strips, four banks of 416.54 um, two
 channels of 60 um and a pocket. The south pocket holds the group map (397.5 um), its 60 um channel to
-staging bank 2, and the column of rows with a 10 um halo on each side, which is 727.5 um with the 250 um
+staging bank 2, and the column of rows with a 10 um halo on each side, which is 747.5 um with the 270 um
 column and more than the 480 um that the north pocket needs. Both pockets take the same width, so that the
-rows line up, and the width comes to 60 + 1,666.16 + 120 + 727.5 = 2,573.7 um. At 1.5:1 the height is
-1,715.8 um, above what the two macro rows, both strips and a band of 60 um need. Snapped to the site and row
-grid, the core is 2,573.70 by 1,716.32 um, and the die adds 10.12 um east and west and 10.88 um north and
-south (``DIE_AREA = 0 0 2593.94 1738.08``).
+rows line up, and the width comes to 60 + 1,666.16 + 120 + 747.5 = 2,593.7 um. At 1.5:1 the height is
+1,729.1 um, above what the two macro rows, both strips and a band of 60 um need. Snapped to the site and row
+grid, the core is 2,593.94 by 1,729.92 um, and the die adds 10.12 um east and west and 10.88 um north and
+south (``DIE_AREA = 0 0 2614.18 1751.68``).
 
 .. list-table:: Areas of the macro outline
    :header-rows: 1
@@ -92,20 +93,20 @@ south (``DIE_AREA = 0 0 2593.94 1738.08``).
    * - Item
      - Area (um2)
    * - Core
-     - 4,417,352
+     - 4,487,308
    * - Eight 2 KB macros and the group map, with halos
      - 2,664,108
    * - Channels between the halos
      - 128,487
    * - Placeable
-     - 1,624,697
+     - 1,694,713
 
-Taps take 1.7% of the rows. The macro outline therefore holds up to (0.45 - 0.017) x 1,624,697 = 703,000
+Taps take 1.7% of the rows. The macro outline therefore holds up to (0.45 - 0.017) x 1,694,713 = 733,800
 um2 of cells at 45%. Above that the 45% outline is larger and sets the core. The specification's estimate
 of 370,000 um2 lies below it and would give 23%. Synthesis at OUTSTANDING = 40 gives 164,583 um2 of cells
 (``build/synth/cell_area``), so the macros bind, and ``tclsh flow/scripts/outline.tcl build/synth/cell_area``
-expects 11.8% and prints that cause. Nothing is added to fill the space. Scan flops, spares, repair
-buffers and taps bring the placed design to 18.6% (floorplan check on run place-4 in the runs table).
+expects 11.4% and prints that cause. Nothing is added to fill the space. Scan flops, spares, repair
+buffers and taps bring the placed design to 17.5% (floorplan check on run route-4 in the runs table).
 
 The script takes ``-scan_area`` and ``-spare_area`` where synthesis has not yet counted them,
 ``-map_column`` for the width of the column beside the group map, and ``-o FILE`` to write ``DIE_AREA`` and
@@ -156,7 +157,11 @@ ran global routing on each (the router, layer adjustment 0.3, on ``build/fp/tria
 At 60 um the overflow sits in the column, in the south strip under the group map and in the group map's
 channel, and the tightest tile (beside the group map's west edge) asked for 413% of its tracks. At 250 um
 what remains lies in the south strip under staging bank 1 and in the group map's channel. The floorplan
-uses 250 um. It costs 17% more core area while the macros bind anyway.
+used 250 um up to run route-3. It costs 17% more core area while the macros bind anyway. On the routed
+layout (route-3) global routing still overflowed 129 tracks along the group map's west face, and 887 nets
+crossed the mouth against the check's limit of 860, so the column is now 270 um (840 nets against 912, 43
+congestion markers). At 280 um the north row's met5 straps would fall 6.9 um from the south row's and the
+grid builder dropped the south row's ground straps.
 
 These trials fenced only the registers and the self-test into the band, because the tag-table pattern of
 that time caught 6 cells. With the whole tag table fenced (``build/fp/final``, 250 um column), 1,172 nets
@@ -264,16 +269,21 @@ Macro placement
 
 The script finds each macro as ``u_macro`` inside its wrapper instance, and the positions follow from the
 core and the masters' sizes. The top edges of the 2 KB rows lie 0.8 um above a multiple of 6.9 um (739.10
-and 1,705.10 um), the placement that routed cleanly for columns of these SRAMs. The south row is moved up to
+and 1,718.90 um), the placement that routed cleanly for columns of these SRAMs. The south row is moved up to
 that grid and the north row down. The group map stands on the staging row's foot, so its top edge (535.78
 um) is off that grid. This keeps one set of met5 straps on the ring bars of the whole south row (see below).
-The pockets come out 707.74 um wide, with 250.24 um of rows beside the group map, and the band holds 235.3
+The pockets come out 747.8 um wide, with 270.3 um of rows beside the group map, and the band holds 276.7
 um of rows between the halos.
 
-The channels carry no rows. A soft placement blockage would keep the placer's logic out of them as well, but
-the global placer counts every placement blockage against each fence region, whatever its position, and
-diverged (GPL-0305) with the band fence in place. With the rows taken out, the channels stay empty of
-cells, and their buffers go to the channel mouths.
+The channels carry no rows while cells are placed. A soft placement blockage would keep the placer's logic
+out of them as well, but the global placer counts every placement blockage against each fence region,
+whatever its position, and diverged (GPL-0305) with the band fence in place. The rows are built with the
+rest, so that they get taps and rails, and ``flow/scripts/channel_rows.tcl`` takes them out after the power
+grid and puts them back, taps included, after the clock tree. Four banks turn their data face into a
+channel, and their pin buffers have no other place near the pins: with the channels empty, the buffers
+went to the channel mouths, up to 200 um from the pins, and left about 200 read-data pins over their
+27.56 fF limit (run route-1). Each memory pin whose net reaches farther than 40 um (outputs) or 50 um
+(inputs) now gets a buffer 14 um outside the halo (``flow/scripts/macro_pin_buffers.tcl``).
 
 ``u_registers`` and ``u_self_test`` are fenced into the middle of the band by one exclusive region. Only
 cells that keep their module's name are caught, which in a flat netlist are the registers, the clock gates

@@ -266,6 +266,22 @@ synthesis, which found the units much smaller than estimated.
      - about 2% of instances
      - 700
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f74df0, the last commit that changed ``rtl/``. The routed layout, the
+sign-off runs and the trial of B0 change (a) called for no RTL change: the heap compare keeps 6.31 ns of
+setup slack at ss after routing (run route-4), and the testbench reaches 100% of lines and 99.8% of
+branches. From here on, an RTL change needs a reason from a report, a review finding or a failing test,
+and is recorded with it in the runs table.
+
+The frozen netlist places at 295,782 um2 of standard cells, with scan flops, spares, repair buffers and
+taps (floorplan check on run route-4). At 45%, that needs 657,293 um2 of placeable area. The macros with
+their halos take 2,664,108 um2 and the channels 128,487 um2, so the 45% core is 3,449,888 um2, which is
+2,274.8 by 1,516.6 um at 1.5:1. The smallest 1.5:1 core that holds the macros with their channels and
+strips is 2,593.94 by 1,729.92 um (floorplan description), which is larger, so the macros set the outline.
+The die is 2,614.18 by 1,751.68 um, and utilization is 17.5%.
+
 Floorplan and clock tree
 ------------------------
 
@@ -289,7 +305,8 @@ Spare groups hold a NAND2, NOR2, AOI21, MUX2, XOR2, inverter, buffer and two sky
 flops, about 2% of all instances. They are placed after global placement on a grid that leaves no logic
 cell farther than 150 um from a complete group, with at least 16 complete groups within 75 um of the heap's
 sibling compare and at least 2 within 150 um of the status register. The spare flops are on clock leaves
-and in the chains from A0 on.
+and in the chains from A0 on. The placement script covers the logic cells greedily, one group at a time
+where it reaches the most cells not yet covered, and uses groups of four rows in the 30 um edge strips.
 
 B0
 --

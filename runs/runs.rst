@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something is listed here, failed ones included. Timing is at ss_100C_1v60 with the
 flow's constraints (mission clock 13.333 ns, 0.4 ns setup uncertainty) and ideal clocks, with placement
-parasitics. WNS and TNS are the worst setup slack and its total, hold is the worst hold slack at the fast
-corner, and overflow is the global router's total overflow in tracks. The records below the table give
-the failing paths or report lines, the diagnosis and the fix.
+parasitics. For routed runs they are the sign-off command's, worst over the modes func, shift and capture
+at the kit's three corners on extracted wires. WNS and TNS are the worst setup slack and its total, hold is
+the worst hold slack at the fast corner, and overflow is the global router's total overflow in tracks
+against its adjusted capacity. The records below the table give the failing paths or report lines, the
+diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +93,60 @@ the failing paths or report lines, the diagnosis and the fix.
      - 62
      - n/a
      - 301,399
+   * - route-1
+     - clock tree, routing, final layout (commit 757d2b3)
+     - GDS, sign-off
+     - +0.089
+     - 0
+     - +0.115
+     - 0.12% of routing cells
+     - 0
+     - n/a
+   * - route-2
+     - buffers behind far-loaded memory outputs, slew margin 30% (not kept)
+     - routing
+     - -0.420 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-3
+     - channel rows back after the tree, memory pin buffers, repair on extracted wires (commit 207f859)
+     - GDS, whole sign-off
+     - +0.440
+     - 0
+     - +0.123
+     - 129
+     - 0
+     - 299,298
+   * - route-4
+     - column beside the group map 270 um, tail chain end, spare groups by covering (commit 94c6da9)
+     - GDS, whole sign-off
+     - +0.454
+     - 0
+     - +0.129
+     - 52
+     - 0
+     - 292,937
+   * - b0-trial-1
+     - change (a) rewired from spares on route-3
+     - ECO route, timing at ss
+     - heap compare +5.334
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - b0-trial-2
+     - change (a) rewired from spares on route-4
+     - ECO route, timing at ss
+     - heap compare +5.067
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 Records
 -------
@@ -174,3 +230,99 @@ route-2 added a buffer behind every far-loaded memory output and a slew margin o
 buffers, but the flow's setup slack at ss fell to -0.420 ns and register skew rose to 1.37 ns, so it was not
 kept. The routed heap compare slack was not read, and the whole sign-off with the bench was not run in one
 go.
+
+route-3: memory pins, repair on extracted wires and the whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory output loads of route-1 came from where the buffers stood, not from how many there were. Four
+banks turn their data face into a 60 um channel, and the channels had no rows, so the flow's buffers were
+legalized at the channel mouth, up to 200 um from the pin::
+
+    u_bitmap_bank0.u_macro/dout0[2] at 456.13 1190.15, buffer A pin at 472.70 1013.04, wire 194 um
+
+The channel rows now leave only while cells are placed (they are taken out after the power grid, with their
+taps, and put back after the clock tree). Every memory pin whose net reaches over 40 um (outputs) or 50 um
+(inputs) gets a buffer 14 um outside the halo, and a second pass after global routing catches the buffers
+that repair added. The same rule fixed the last antenna net, where a driver beside bank 2's addr1[2] ran on
+476 um to bank 3's buffer. A new stage repairs timing, slew and load on wires extracted with the kit's
+maximum rules, routes and extracts again, before fill. It took the slew and load misses from 13 pins to 0
+and setup from +0.114 to +0.220 ns on its own extraction. Scan outputs got a buffer of their own, the
+flow's constraints check hold across the two clocks against one edge (shift had missed by 27 ps from
+u_apb.acknowledge to its synchronizer), and the north-west bank's clock pin, 0.58 ns early, got a clock
+buffer.
+
+The whole sign-off on route-3 (27 minutes, DRC alone 27) gave::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        63 of 63 items passed   setup +0.440 ns (ret_hdr[4], func ss), hold +0.123 ns (ff)
+    PASS  drc, lvs, routing, ir, power (89.3 mW), equiv, rtl, gatesim (24), bench (16), coverage, mutants
+    FAIL  crossings    u_apb.request reaches scan_out[5], which is no flip-flop
+    FAIL  goals        nothing fails under the pending row fold_engine:goals: remove the row
+
+The chain tail had come out on u_apb.request in place of the register that the crossing entry names, so
+the stitch now always ends the pclk segment on u_core_active_sync.second_stage. The goals row was stale.
+Global routing left 129 tracks over the adjusted capacity, one track on each of 124 edges along the group
+map's west face, and the floorplan check counted 887 nets through the south pocket's mouth against 860.
+
+b0-trial-1: change (a) from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-trial`` on route-3. The tie-break took 48 spare gates (15 XOR2, 15 NOR2, 9 NAND2, 6 inverters,
+3 AOI21), all within 52.4 um of the compare, 8 levels from the sibling registers with 2 behind the old
+compare result. The ECO route left 0 violations and 0 antenna nets, and the trial netlist is proved equal
+to the patched RTL (A0's netlist, the control, is not). From its report::
+
+    groups within 75.0 um: 16, 16 used, 0 untouched
+    routing: 44 other nets rerouted by the router, 5 of them clock nets
+    heap compare at ss: A0 6.392 ns against the 6 ns reserve, trial 5.334 ns, change (a) costs 1.058 ns
+
+The reserve holds with 5.3 ns to spare, so nothing in A0 changed for it. The cluster is nearly used up (one
+XOR2 and one NOR2 left within 75 um), and the router moved five clock nets, which B0's frozen clock tree
+will not allow.
+
+route-4: the south pocket's column, the chain tail and the spare cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes on route-3. The column beside the group map went from 250 to 270 um, which takes the
+mouth of the south pocket from 860 to 912 nets (840 cross it) and global routing from 127 to 43
+congestion markers. A first try at 280 um lost the south row's ground straps::
+
+    [WARNING PSM-0039] Unconnected instance u_stage_bank0.u_macro/vssd1 at location (248.390um, 397.550um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+because the north row's met5 straps then fell 6.9 um from the south row's. The tail chain now always ends
+on u_core_active_sync.second_stage. The spare groups are placed by a greedy covering of the logic cells
+with a reach of 142 um, and four-row groups fill the edge strips: 95 groups (3.31%) in place of 143
+(4.84%). A try that brought the channel rows back before the spares, to cover the memory pin buffers too,
+put 542 cells into the channels during legalization and broke 7 groups, so it was dropped. The buffers
+that the flow puts in the channels after the clock tree stay out of reach of a group (up to 399 um).
+
+.. image:: route-4-congestion.png
+
+The congestion map comes from ``python3 flow/scripts/congestion_map.py`` on the last global route before
+detailed routing. The last global route left 52 tracks over the router's adjusted capacity on 51 edges,
+all along the group map's west face, with no edge over its physical tracks, and detailed routing ended
+with 0 violations. The whole sign-off on route-4 gave::
+
+    PASS  slack        63 of 63 items passed   setup +0.454 ns (func ss), hold +0.129 ns (ff)
+    PASS  electrical   28 of 28 items passed
+    PASS  antenna      0 nets break an antenna rule
+    PASS  crossings    11 of 11 items passed
+    PASS  drc (25 minutes), lvs, routing, ir (0.020% VSS), power (88.4 mW), equiv, rtl, gatesim (24)
+    PASS  bench (16), coverage (100% lines, 99.8% branches), mutants (28 of 30, 20 of 20), goals
+    SIGNOFF PASS fold_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks on route-4 (``make own-checks``)::
+
+    PASS floorplan check   every item; south_pocket 831 nets through a 350.3 um mouth (limit 912)
+    FAIL spare check       share 3.31% outside 1.5% to 2.5%; a logic cell 398.7 um from a complete group
+    PASS scan shift        8 chains of 574/574/573/573/573/573/573/573, 1,212 shift cycles, 0 mismatches
+    PASS reset simulation  10 control outputs known in and after reset, synthesized and final netlists
+    PASS clock report      clk registers spread 0.618 ns at ss, memory clock pins within 0.353 ns of the registers' mean
+
+b0-trial-2 on route-4 used the same 48 gates from the 16 groups around the compare and left the heap
+compare at 5.067 ns (A0 6.310 ns, change (a) 1.243 ns). The router moved 2 clock nets beside the 103
+changed ones.
+
+.. image:: route-4.png

@@ -6,52 +6,62 @@ decoder, checks their CRC-32, and writes them out as 16-unit wordline groups wit
 unit. The buffer manager's 290-bit write-data bus crosses it from west to east in two register stages. It
 is one flat block in sky130hd at 75 MHz with nine SRAM macros.
 
-![Placed layout, run place-4](runs/place-4.png)
+![Routed layout, run route-4](runs/route-4.png)
 
 ## Targets and results
 
-Placement figures come from commit `38dd4a5` and routed sign-off figures from run route-1 at commit
-`757d2b3` (run names as in [runs/runs.rst](runs/runs.rst)).
+Every figure below comes from run route-4 at commit `94c6da9` (the layout is unchanged at the commits
+after it), read from the sign-off command's whole run and the project's own checks, unless another run is
+named. Run names are those of [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode and corner | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty; hold at ff | sign-off slack passes, 63 of 63 items | route-1 |
-| Heap sibling compare | 6 ns of setup slack after routing | 4.86 ns at placement | place-4 |
-| Throughput | 260 cycles per unit or fewer | 259.90 at a decoder latency of 10,394; 260.00 at the tolerance of 10,398 | RTL, `workload`, `tolerance` |
-| Next victim | within 24 cycles | 8 cycles | RTL, `workload` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | route-4 |
+| Setup, every mode and corner | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.454 ns func ss, +2.932 func tt, +3.912 func ff; shift and capture +20.18 or more; TNS 0 everywhere | route-4 |
+| Hold, every mode and corner | met at ff | +0.129 ns at ff in func, shift and capture; +0.272 at tt, +0.584 at ss | route-4 |
+| Heap sibling compare | 6 ns of setup slack at ss after routing | 6.310 ns | route-4 (clock report), b0-trial-2 |
+| Trial of B0 change (a) | fits in spares, compare still met | 48 spare gates within 52 um, 5.067 ns left; proved equal to the patched RTL | b0-trial-2 |
+| Throughput | 260 cycles per unit or fewer | 259.90 on the RTL; the workload passes on the synthesized and final netlists (gate simulation) | route-4 |
+| Next victim | within 24 cycles | 8 cycles | route-4 |
 | Outstanding reads | 24 to 40 | 40 | synth-3 |
-| Cells | about 36,000 | 13,183 synthesized | synth-3 |
-| Utilization | 45% at the start | 18.6% placed, the macros bind | place-4 |
-| Outline | 1.5:1, long side east-west | 2,593.94 x 1,738.08 um die | place-4 |
-| Pins | pass-through west and east in bit order, south buses south, rest north | as specified | floorplan check, place-4 |
-| Routing layers | signals met1 to met5 | met1 to met5 | floorplan check, place-4 |
-| Global route | no overflow before detailed routing | 62 tracks, 0.2% of the die | place-4 |
-| Scan chains | eight, within 5% | 586 and 585 flops, 0.2% apart; shift simulation passes | place-4 |
-| Spares | near 2% of instances, no logic over 150 um from a group | 5.3%, 127.5 um | place-4 |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; the two left change a map-record buffer only in a cycle that cannot occur after reset | sign-off `mutants` |
-| Static IR drop | 3% per rail | passes (sign-off `ir`), macros at 3 mW | route-1 |
-| DRC, LVS | clean | pass | route-1 |
-| Antennas | clean | 2 nets over the rule | route-1 |
-| Slew and load | Liberty and SDC limits | about 200 memory outputs over 27.56 fF, 11 pins over 0.75 ns | route-1 |
-| Equivalence, gate simulation | proved, passing | pass | route-1 |
-| Power | workload | 90.2 mW | route-1 |
+| Cells | about 36,000 | 13,183 synthesized (see pending) | synth-3 |
+| Utilization | 45% at the start | 17.5% placed, the macros bind | route-4 |
+| Outline | 1.5:1, long side east-west | 2,614.18 x 1,751.68 um die | route-4 |
+| Pins | pass-through west and east in bit order, south buses south, rest north | as specified | floorplan check |
+| Routing | met1 to met5, no overflow before detailed routing | 52 tracks over the adjusted capacity, none over the physical tracks (see pending); 0 DRC after detailed routing | route-4 |
+| Clock trees | skew, memory clock pins balanced | clk registers spread 0.618 ns at ss, memory clock pins within 0.353 ns of the registers' mean; port register skew 0.318 ns (limit 0.5) | route-4 |
+| Scan chains | eight, within 5% | 574 to 573 flops, 0.2% apart; shift simulation of the final netlist passes | route-4 |
+| Reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | route-4 |
+| Spares | near 2% of instances, no logic over 150 um from a group | 95 groups, 3.31%; buffers in the macro channels up to 399 um away (see pending) | route-4 |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | route-4 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | route-4 |
+| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | route-4 |
+| Static IR drop | 3% per rail, macros at 3 mW | 0.013% VDD, 0.020% VSS, with every met5 pin shape as an ideal source | route-4 |
+| DRC, LVS | clean | pass | route-4 |
+| Equivalence | final netlist equal to synthesis and to the RTL | pass | route-4 |
+| Power | workload | 88.4 mW at tt | route-4 |
 
 ## Status
 
-The design is not signed off. What is closed:
+A0 is signed off: the sign-off command's whole run on route-4 ended in SIGNOFF PASS, and
+`runs/signoff.csv` holds its figures. The RTL is frozen at commit `9f74df0`, the last one that changed
+`rtl/`; from there on an RTL change needs a reason from a report, a review finding or a failing test (see
+the specification's RTL freeze section, which also derives the die outline).
 
-* Specification, interface, design review and integration notes in `doc/`.
-* The RTL of every unit at full size, the reference model and the self-checking testbench, which passes
-  all twelve runs on the RTL, with coverage and mutants passing in the sign-off command.
-* Constraints for the func, shift and capture modes, synthesis, and the flow through detailed placement on
-  a floorplan designed from the data flow, with scan chains stitched and spares placed. The early sign-off
-  on the placed design gives SIGNOFF PARTIAL with no failing item, and the floorplan check passes.
+What is open stands in `signoff/pending`:
 
-The layout has been routed to GDS (run route-1), and the sign-off command gave slack, DRC, LVS, IR drop,
-equivalence and gate simulation passing. What is open stands in `signoff/pending`: two antenna nets,
-memory output loads and a few slews, the heap compare reserve, the spare share and the cell count against
-the plan. `make signoff` and RTL freeze are not done, and the B0 respin has not been started.
+* The spare groups are 3.31% of instances, against about 2%, and the buffers that the flow puts into
+  the macro channels after the clock tree lie up to 399 um from a complete group. The own spare check
+  fails on both.
+* The last global route before detailed routing leaves 52 tracks over the router's adjusted capacity,
+  all along the group map's west face. No edge is over its physical tracks, and detailed routing ends
+  with 0 violations.
+* The design has 13,183 cells against the specification's estimate of about 36,000, and the locked limits
+  plan 72,000, twice the specification's figure.
+* The B0 respin has not been started. Change (a) was tried on the routed A0 (b0-trial-2).
+
+Two mutants survive, in the destination's spare register path, and are listed by the sign-off command.
+The IR drop is read with ideal supplies on every met5 pin shape, since no bump plan is given.
 
 ## Building and testing
 
@@ -59,10 +69,16 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,mutants`, synthesis, the flow through
-detailed placement with its checks, the equivalence check of the placed netlist against the RTL, the early
-sign-off on the placed DEF and the floorplan check, and ends with a line of passed and failed steps.
-Single stages are `make synth`, `make floorplan`, `make place`, `make early` and `make floorplan-check`.
+It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
+flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
+the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
+passed and failed steps. It took 11 minutes on this machine.
+
+`make signoff` builds every level from a clean checkout to GDS (about 7 minutes), runs the whole sign-off
+(about 25 minutes, most of it DRC) and then the own checks (`make own-checks`: floorplan, spare, scan shift
+and four-state reset checks). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
+(repair on extracted wires and fill), `final` and `views`, and `make b0-trial` repeats the trial of B0
+change (a).
 Each stage redoes only when the content of its inputs changes. `build/` may be a link to a folder
 elsewhere, for example under `/var/cache`.
 
@@ -83,9 +99,10 @@ The project needs these installed tools:
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC by mode, and the flow's set |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare and repair scripts |
-| `checks/` | the project's own checks: floorplan, scan shift, spares |
+| `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations |
 | `tests/cases/` | generators of the bad inputs that the own checks are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `eco/` | the B0 trial: RTL patch, spare rewiring and its timing |
+| `runs/` | run table, run records, layout pictures and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names a particular tool |
