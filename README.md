@@ -72,7 +72,7 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 11 minutes on this machine.
+passed and failed steps. It took 12 minutes on this machine (7 passed, 0 failed at commit 3730f82).
 
 `make signoff` builds every level from a clean checkout to GDS (about 7 minutes), runs the whole sign-off
 (about 25 minutes, most of it DRC) and then the own checks (`make own-checks`: floorplan, spare, scan shift
