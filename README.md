@@ -52,7 +52,9 @@ What is open stands in `signoff/pending`:
 
 * The spare groups are 3.31% of instances, against about 2%, and the buffers that the flow puts into
   the macro channels after the clock tree lie up to 399 um from a complete group. The own spare check
-  fails on both.
+  fails on both. The macros set an outline whose rows need many groups to reach: an exact set cover of the
+  placed logic at 150 um with no margin, solved once on the 250 um floorplan (not kept in the project),
+  needed 69 groups, 2.64%.
 * The last global route before detailed routing leaves 52 tracks over the router's adjusted capacity,
   all along the group map's west face. No edge is over its physical tracks, and detailed routing ends
   with 0 violations.
