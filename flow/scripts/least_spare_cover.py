@@ -37,6 +37,10 @@ def parse_arguments():
                         help="um that a wide group keeps from a macro, by default the spare script's")
     parser.add_argument("--time-limit", type=float, default=1500.0, help="solver seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--cluster", type=int, default=0,
+                        help="groups that must stand near the heap's sibling compare, as B0 needs")
+    parser.add_argument("--cluster-reach", type=float, default=75.0,
+                        help="um from the compare registers' centroid to each of those groups")
     parser.add_argument("--allow-bound", action="store_true",
                         help="exit 0 when only a bound is found")
     return parser.parse_args()
@@ -355,6 +359,19 @@ def main():
         fail("no candidate group position")
     sites = np.array(candidates)
 
+    # Sites near the heap compare, which the reduction must keep
+    cluster_sites = np.zeros(0, dtype=np.int64)
+    if arguments.cluster:
+        compare = [(x, y) for name, master, x, y, _ in components
+                   if re.match(r"u_heap[./].*(left|right)_child", name.replace("\\", "")) and "__sdf" in master]
+        if not compare:
+            fail("no heap compare register found for --cluster")
+        centre = np.mean(np.array(compare), axis=0)
+        cluster_sites = np.nonzero(np.hypot(sites[:, 0] - centre[0], sites[:, 1] - centre[1])
+                                   <= arguments.cluster_reach)[0]
+        if len(cluster_sites) < arguments.cluster:
+            fail(f"only {len(cluster_sites)} candidates within {arguments.cluster_reach:g} um of the heap compare")
+
     # Candidates in reach of each logic cell, by tiles of the reach
     reach = arguments.reach
     tile_of_site = {}
@@ -393,7 +410,7 @@ def main():
     columns_left = set(range(len(sites)))
     for _ in range(2):
         rows_left = drop_supersets(rows_left)
-        columns_left = drop_dominated_sites(rows_left, columns_left)
+        columns_left = drop_dominated_sites(rows_left, columns_left) | set(cluster_sites.tolist())
         rows_left = {frozenset(members & columns_left) for members in rows_left}
     rows_left = drop_supersets(rows_left)
     kept = sorted(sorted(members) for members in rows_left)
@@ -404,6 +421,8 @@ def main():
     used = [model.NewBoolVar(f"site_{index}") for index in range(len(sites))]
     for members in kept:
         model.AddBoolOr([used[int(index)] for index in members])
+    if arguments.cluster:
+        model.Add(sum(used[int(index)] for index in cluster_sites) >= arguments.cluster)
     model.Minimize(sum(used))
     solver = cp_model.CpSolver()
     solver.parameters.max_time_in_seconds = arguments.time_limit
@@ -421,6 +440,9 @@ def main():
     print(f"logic cells            {len(cells)} ({len(cover_sets)} distinct cover sets)")
     print(f"program                {len(columns_left)} sites and {len(kept)} cover sets after dominance")
     print(f"spare groups in layout {len(spare_groups)} (not counted)")
+    if arguments.cluster:
+        print(f"cluster                {arguments.cluster} groups within {arguments.cluster_reach:g} um of "
+              f"({centre[0]:.1f}, {centre[1]:.1f}), {len(compare)} compare registers, overlaps allowed")
     print(f"solver status          {status_name}")
     print(f"preparation time       {prepared:.1f} s")
     print(f"solve time             {solved:.1f} s with {arguments.threads} threads, limit {arguments.time_limit:g} s")
