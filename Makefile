@@ -91,7 +91,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl afte
 FROZEN_PLACED_AREA := 295782
 GRID_UTILIZATION ?= 0.45
 OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION))
-PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
 
 # Outline from the synthesized area
 $(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE

@@ -3,8 +3,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set spare_share 0.02
-set spare_reach 140.0
+set spare_reach 142.0
 set site_step 10.0
+set bin_size 10.0
 set heap_cluster_groups 16
 set heap_cluster_radius 50.0
 set status_groups 2
@@ -434,52 +435,97 @@ for {set index $near_status} {$index < $status_groups} {incr index} {
                                  [expr {[lindex $status_center 1] + 25.0 * sin($angle)}]]]
 }
 
-# Cover of the rows
-# Every row is sampled, so that whatever the clock tree and repair add later lies within reach of a
-# group. Samples every third row and 8 um apart lie within 5.7 um of any site, and a narrow group's
-# cells centre 2 um off its site, so the samples are reached within 140 um for the rule's 150 um.
-set sample_rows 3
-set sample_step 8.0
-set problem_file [file join $::env(RESULTS_DIR) spare_cover.txt]
-set chosen_file [file join $::env(RESULTS_DIR) spare_cover_chosen.txt]
-set problem [open $problem_file w]
-puts $problem "reach $spare_reach"
-puts $problem "width [expr {$group_right - $group_left + 2.0}]"
-puts $problem "row_height $::row_height"
-set index 0
-foreach candidate $candidates {
-  puts $problem [format "site %d %.3f %.3f %s" $index {*}$candidate]
-  incr index
+# Logic cells counted on a grid of bins
+# A bin is covered when its centre is in reach, so the reach is cut by half a bin diagonal.
+set bin_reach [expr {$spare_reach - $bin_size / sqrt(2.0)}]
+array set ::uncovered {}
+foreach cell $logic_cells {
+  lassign $cell x y
+  incr ::uncovered([expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}])
 }
-foreach site $sites {
-  puts $problem [format "fixed %.3f %.3f %s" {*}$site]
-}
-foreach index [lsort -integer [array names ::row_spans]] {
-  if {$index % $sample_rows != 1} {
-    continue
-  }
-  set y [expr {$::row_origin + ($index + 0.5) * $::row_height}]
-  foreach span $::row_spans($index) {
-    lassign $span x0 x1
-    set steps [expr {int(ceil(($x1 - $x0) / $sample_step))}]
-    for {set step 0} {$step <= $steps} {incr step} {
-      puts $problem [format "point %.3f %.3f" [expr {min($x0 + $step * $sample_step, $x1)}] $y]
+
+# Bins within reach of a site that are still uncovered
+proc uncovered_bins {site reach size} {
+  lassign $site x y
+  set bins {}
+  for {set row [expr {int(floor(($y - $reach) / $size))}]} {$row <= int(floor(($y + $reach) / $size))} {incr row} {
+    set dy [expr {($row + 0.5) * $size - $y}]
+    if {abs($dy) > $reach} {
+      continue
+    }
+    set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+    set first [expr {int(ceil(($x - $half) / $size - 0.5))}]
+    set last [expr {int(floor(($x + $half) / $size - 0.5))}]
+    for {set column $first} {$column <= $last} {incr column} {
+      if {[info exists ::uncovered($column,$row)]} {
+        lappend bins $column,$row
+      }
     }
   }
+  return $bins
 }
-close $problem
-file delete $chosen_file
-if {[catch {exec python3 [file join [file dirname [info script]] spare_cover.py] \
-      $problem_file $chosen_file 2>@1} output]} {
-  puts $output
-  utl::error FLW 917 "spare cover failed"
+
+proc bin_weight {bins} {
+  set weight 0
+  foreach bin $bins {
+    incr weight $::uncovered($bin)
+  }
+  return $weight
 }
-puts $output
-set chosen [open $chosen_file]
-foreach index [split [string trim [read $chosen]] "\n"] {
-  lappend sites [lindex $candidates $index]
+
+foreach site $sites {
+  foreach bin [uncovered_bins $site $bin_reach $bin_size] {
+    unset ::uncovered($bin)
+  }
 }
-close $chosen
+
+# Greedy cover
+# Each new group goes to the candidate that reaches the most uncovered logic cells. A candidate's
+# count only falls as groups are added, so it is counted again only when it comes to the top.
+set queue {}
+set index 0
+foreach candidate $candidates {
+  lappend queue [list [bin_weight [uncovered_bins $candidate $bin_reach $bin_size]] $index]
+  incr index
+}
+set queue [lsort -integer -decreasing -index 0 $queue]
+set footprint [expr {$group_right - $group_left + 2.0}]
+while {[array size ::uncovered] > 0 && [llength $queue] > 0} {
+  set index [lindex $queue 0 1]
+  set queue [lrange $queue 1 end]
+  set candidate [lindex $candidates $index]
+  set clear 1
+  foreach site $sites {
+    if {[sites_clash $site $candidate $footprint]} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} {
+    continue
+  }
+  set bins [uncovered_bins $candidate $bin_reach $bin_size]
+  set weight [bin_weight $bins]
+  if {$weight == 0} {
+    continue
+  }
+  if {[llength $queue] > 0 && $weight < [lindex $queue 0 0]} {
+    set position [lsearch -bisect -integer -decreasing -index 0 $queue $weight]
+    set queue [linsert $queue [expr {$position + 1}] [list $weight $index]]
+    continue
+  }
+  lappend sites $candidate
+  foreach bin $bins {
+    unset ::uncovered($bin)
+  }
+}
+if {[array size ::uncovered] > 0} {
+  foreach bin [lrange [lsort [array names ::uncovered]] 0 9] {
+    lassign [split $bin ,] column row
+    utl::report [format "spares: uncovered bin at (%.0f, %.0f)" [expr {($column + 0.5) * $bin_size}] [expr {($row + 0.5) * $bin_size}]]
+  }
+  utl::error FLW 917 "[array size ::uncovered] bins of logic cells out of reach of every spare site"
+}
 set covering_groups [llength $sites]
 
 # Groups beyond the cover go to the logic cell farthest from a group, until the share is met.
