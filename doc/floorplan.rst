@@ -213,7 +213,7 @@ and 1 carried both banks' data faces, and the south strip went to 45 um. The die
 Macro placement
 ---------------
 
-.. list-table:: Macro positions, lower-left corner in um, die coordinates
+.. list-table:: Macro positions, lower-left corner in um, die coordinates (run route-5)
    :header-rows: 1
 
    * - Instance
@@ -223,22 +223,22 @@ Macro placement
      - Used faces look at
    * - u_bitmap_bank0
      - 40.12
-     - 1,022.00
+     - 1,035.80
      - R90
      - data east: channel, control south: band
    * - u_heap_bank0
      - 516.66
-     - 1,022.00
+     - 1,035.80
      - R90
      - data east: north pocket, control south: band
    * - u_heap_bank1
-     - 1,660.74
-     - 1,022.00
+     - 1,680.98
+     - 1,035.80
      - MXR90
      - data west: north pocket, control south: band
    * - u_bitmap_bank1
-     - 2,137.28
-     - 1,022.00
+     - 2,157.52
+     - 1,035.80
      - MXR90
      - data west: channel, control south: band
    * - u_stage_bank0
@@ -252,17 +252,17 @@ Macro placement
      - R90
      - port 0 east: south pocket, port 1 west: channel
    * - u_stage_bank2
-     - 1,660.74
+     - 1,680.98
      - 56.00
      - MXR90
      - port 0 west: group map channel, port 1 east: channel
    * - u_stage_bank3
-     - 2,137.28
+     - 2,157.52
      - 56.00
      - MXR90
      - port 0 west: channel, port 1 east: east strip
    * - u_group_map
-     - 1,203.24
+     - 1,223.48
      - 56.00
      - MXR90
      - data west: south pocket column, control south: south strip
@@ -542,10 +542,16 @@ Open items
 * The last global route before detailed routing leaves 56 tracks over the router's adjusted capacity on 55
   edges (run route-5), at the group map's south-west corner and along its west face, where the lowest
   pass-through bits, the return and the destination stream cross the column. No edge exceeds its physical
-  tracks, and detailed routing ends with 0 violations.
+  tracks, and detailed routing ends with 0 violations. Lifting the group map by one met5 strap pitch
+  (110.4 um, so that the south row's straps still land on its ring bars) cleared the corner, and a
+  placement density of 0.45 with one site of padding cleared the band and the north pocket, down to 3 to
+  6 tracks (runs r6-a to r6-t). B0's ECO scripts failed on every such layout, so the floorplan above is
+  kept as it was.
 * The channels have no rows during global placement, where the plan named soft blockages, because of the
   global placer's fault with fences. The detailed placer sets a few cells on the channel rows' ends once
   they are back, which the floorplan check reports.
 * The group map's top edge is off the 6.9 um grid.
-* The spare groups are 3.88% of instances, and one clock buffer lies 170.3 um from a complete group (run
-  route-5).
+* The spare groups are 3.88% of instances, and one repair buffer lies 170.3 um from a complete group (run
+  route-5). A cover of samples of every row reaches every cell with 93 to 99 groups (3.3% to 3.4%), since
+  the edge strips, the channels and the north and south strips each need groups of their own; it was
+  tried with the trials above and left with them.

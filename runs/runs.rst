@@ -183,6 +183,35 @@ diagnosis and the fix.
      - changed nets only
      - 0
      - 287,442
+   * - r6-a to r6-g
+     - overflow trials: south strip, placement density, group map lifted, spares by a cover of every row,
+       padding (record below)
+     - final layout, A0 only
+     - +0.31 to +0.33 (flow)
+     - n/a
+     - n/a
+     - 147 / 17 / 116 / 37 / 13 / 60 / 5
+     - n/a
+     - n/a
+   * - route-6a
+     - r6-g's changes with the spare reach at 140 um (commit c54469d)
+     - final layout; B0 stopped in change (a)
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - n/a
+     - n/a
+   * - r6-h to r6-t
+     - route-6a with other densities, a fence for the sibling compare and its spares, more groups at the
+       status register and at change (b)'s sources, inv_2 in every group (record below)
+     - final layout; B0 stopped in change (a), change (b) or the ECO route
+     - n/a
+     - n/a
+     - n/a
+     - 3 to 172
+     - n/a
+     - n/a
 
 Records
 -------
@@ -537,3 +566,159 @@ The whole sign-off of b0-2 gave::
 
 The gate simulation of the B0 netlist printed ``FIGURE cycles_per_unit 259.90`` and ``FIGURE
 victim_cycles 8``, as A0's did.
+
+r6-a to r6-g and route-6a: overflow and spare reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route-5 leaves 56 tracks over the global router's adjusted capacity, one or two on an edge. Its congestion
+report puts 40 of the 55 edges in the 45 um strip under the west end of the group map (x 1,200 to 1,256 um,
+y 0 to 55 um) and along the map's west face, where the column's return and destination logic, the south
+pins and the wires to staging bank 2's port 0 controls turn east under the macro. The rest lie at the east
+edge of the register fence in the band and in the north pocket. Each trial ran the flow from the floorplan
+to the final layout in a build folder of its own (about 3 minutes), and its figure is the last global
+route before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against route-5
+     - Overflow (tracks)
+     - Finding
+   * - r6-a
+     - south strip 45 to 55 um
+     - 147
+     - the strip cleared, new spots in the north pocket
+   * - r6-b
+     - placement density 0.60 to 0.45
+     - 17
+     - the band and north pocket clear, the group map's west face left
+   * - r6-c
+     - the group map's west face moved onto the router's 6.9 um grid
+     - 116
+     - no gain
+   * - r6-d
+     - r6-b, spares by a cover of every row, a full global route after the memory pin buffers
+     - 37
+     - the full route gains nothing (13 before it and 29 after it in r6-e), so it was dropped
+   * - r6-e
+     - r6-d with the group map lifted one met5 strap pitch (110.4 um) and the band fence at 45%
+     - 13
+     - the map's south-west corner clear
+   * - r6-f
+     - r6-e without the lift
+     - 60
+     - the corner overflows again, so the lift is what cleared it
+   * - r6-g
+     - r6-e with one site of padding in global placement, without the full route
+     - 5
+     - one edge at the map's west face, two at the band fence, one in the north pocket
+
+The spare groups of these runs were chosen by a greedy cover, with pruning and pair replacement, of
+samples of every row rather than of the placed cells, so that buffers added by the clock tree and repair
+are reached as well. It needs 93 to 99 groups against route-5's 107, with 16 of them held around the heap
+compare for B0. route-6a (commit c54469d) is r6-g with the samples reached within 140 um. Its global
+route left 4 tracks on 4 edges and the floorplan check passed every item. The spare check gave::
+
+    share in complete groups                          3.37%
+    logic cells within 150.0 um of a group          100.00%
+    farthest logic cell from a group               147.0 um
+    SPARE CHECK MISS: share 3.37% outside 1.5% to 2.5%
+
+B0 did not build on it. Change (a) stopped on its own estimate::
+
+    [WARNING ECO-0018] u_heap.right_child\[4\]      sedfxtp_1                     60.2 fF   107.1 fF  0.852 ns
+    [ERROR ECO-0019] 7 changed nets break the margin on the estimate
+
+At density 0.45 the 64 sibling registers of the compare spread over about 300 um, so the key-bit XOR2
+gates of the cluster lie up to 148 um from the taps, and six sedfxtp_1 outputs would drive more than
+0.62 ns of slew at ss, the script's margin under the 0.75 ns limit.
+
+The least cover of route-5's logic cells at 150 um, now with B0's 16 groups held within 75 um of the
+heap compare (``make least-cover DEF=build/flow/fold_engine_final.def LEAST_COVER_OPTIONS="--cluster 16
+--allow-bound"``), ended at the solver's 1,500 s limit with::
+
+    cluster                16 groups within 75 um of (1332.6, 1254.6), 64 compare registers, overlaps allowed
+    least groups           between 58 and 76, not proven
+    share                  2.79% (76 groups of 9 cells, 24504 instances with 10 per group)
+
+so the share window of the spare check (1.5% to 2.5%, at most 67 groups) is neither shown reachable nor
+ruled out for the cells as placed, and a cover of every row takes more.
+
+r6-h to r6-t: B0 on the spread placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We then tried to give B0 back its short wires on the spread placement. Each run built A0 and then
+``make b0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against route-6a
+     - Overflow (tracks)
+     - Where B0 stopped
+   * - r6-h
+     - density 0.60, no padding
+     - 48
+     - change (b): 4 pins at 0.76 to 0.80 ns against 0.75
+   * - r6-i
+     - no padding
+     - 25
+     - change (a): 2 register taps at 0.641 and 0.651 ns against the 0.62 ns margin
+   * - r6-j
+     - the 64 sibling registers in a 72 um fence between the heap banks' read pins
+     - 6
+     - change (a): 11 nets; the detailed placer moved the cluster's spares out of the fence to a ring
+       40 to 53 um from the compare
+   * - r6-k
+     - the cluster's 16 groups join the fence, 95 um square
+     - 11
+     - change (a): the inverter that drives the compare's readers, 80.4 fF and 0.98 ns, the readers lying
+       150 um south-east
+   * - r6-l
+     - the fence at the centroid of the read data and address pins
+     - 13
+     - change (a): the same inverter, 60.2 fF and 0.741 ns; letting it take a spare out to 250 um did not
+       move it, since its other input comes from the cluster
+   * - r6-m
+     - route-5's density and fence, lift, row cover, four groups at the status register
+     - 172
+     - change (b): slew
+   * - r6-n
+     - r6-l with four groups at the status register
+     - 6
+     - change (a): the readers' inverter, 0.851 ns
+   * - r6-o
+     - r6-n with inv_2 as the group's inverter
+     - 10
+     - change (a): a nor2_1 at 0.641 ns
+   * - r6-p
+     - compare fence at 60%, cluster radius 40 um
+     - 12
+     - both estimates pass; the ECO route left 5 shorts in the cluster, 4 after three more router calls
+   * - r6-q
+     - fence at 70%, radius 35 um
+     - 9
+     - change (b): no free inverter within 100 um of its flop
+   * - r6-r
+     - fence at 50%, radius 45 um
+     - 6
+     - change (a): two XOR2 outputs at 0.722 and 0.755 ns
+   * - r6-s
+     - fence at 55%, radius 40 um
+     - 3
+     - change (b): no free inverter within 100 um of its flop; with 130 um allowed, 5 pins at up to 0.78 ns
+   * - r6-t
+     - r6-s with four more groups at the centre of the registers that change (b) reads
+     - 6
+     - change (a): an XOR2 output at 0.642 ns
+
+The B0 scripts were written against route-5, where the compare's registers, its readers and the status
+logic each lie within reach of a few groups. The spread placement moves all three apart, and each fix
+for one of them broke another in the next run, so the last runs r6-p to r6-t no longer told us more
+than where the next miss would fall. We stopped there and went back to route-5 (commit 0985843), on
+which both revisions close. Overflow and spare reach therefore stay open on A0, and the trials show what
+closes them: the group map lifted one strap pitch, a placement density of 0.45 with one site of padding,
+and spares that cover every row. Carrying those into A0 needs B0's change (b) and the compare's readers
+planned into the spare layout first.

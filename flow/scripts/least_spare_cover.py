@@ -363,7 +363,7 @@ def main():
     cluster_sites = np.zeros(0, dtype=np.int64)
     if arguments.cluster:
         compare = [(x, y) for name, master, x, y, _ in components
-                   if re.match(r"u_heap[./].*(left|right)_child", name.replace("\\", "")) and "__sdf" in master]
+                   if re.match(r"u_heap[./].*(left|right)_child", name.replace("\\", "")) and re.search(r"__s?e?df", master)]
         if not compare:
             fail("no heap compare register found for --cluster")
         centre = np.mean(np.array(compare), axis=0)

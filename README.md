@@ -14,8 +14,8 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 ## Targets and results
 
-A0 figures come from run route-5, built from commit `650004d` (the layout is unchanged at the commits after
-it), and B0 figures from run b0-2, built from A0 by the ECO scripts of commit `59dc678`. They are read from
+A0 figures come from run route-5, built from commit `650004d` (the layout is the same at the last commit;
+`c54469d` changed it for trials and `0985843` returned it), and B0 figures from run b0-2, built from A0 by the ECO scripts of commit `59dc678`. They are read from
 the sign-off command's whole run on each revision (`runs/signoff.csv`) and the project's own checks, unless
 another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
 
@@ -60,12 +60,19 @@ What is open stands in `signoff/pending`:
   packing of the nine macros into that outline, three rows of three, was placed and routed globally in
   sixteen variants (runs grid-1 to grid-7, floorplan description). None came near the zero overflow that
   detailed routing needs, so both revisions keep the two-row floorplan.
-* The spare groups are 3.88% of instances against about 2%, and one clock buffer lies 170.3 um from a
-  complete group. The groups now also cover the buffers at the memory pins (399 um away on route-4). The
-  least cover of route-5's logic at 150 um lies between 56 and 61 groups, 2.1% to 2.25% (`make
-  least-cover`, stopped at its 1,500 s limit without proving the optimum).
+* The spare groups are 3.88% of instances against about 2%, and one repair buffer lies 170.3 um from a
+  complete group. The least cover of route-5's logic at 150 um that keeps B0's 16 groups at the
+  heap compare lies between 58 and 76 groups, 2.15% to 2.79% (`make least-cover` with `--cluster 16`,
+  stopped at its 1,500 s limit without proving the optimum), against the 107 that the placement sets down.
 * The last global route before detailed routing leaves 56 tracks over the router's adjusted capacity
   beside the group map. No edge is over its physical tracks, and detailed routing ends with 0 violations.
+
+Trials after route-5 (runs r6-a to r6-t in [runs/runs.rst](runs/runs.rst)) took the last two items
+most of the way on A0 alone: with the group map lifted one met5 strap pitch, placement at density 0.45
+with one site of padding and spare groups that cover every row, 3 to 6 tracks of overflow were left, and
+every logic cell lay within 150 um of a group, at a share of 3.3% to 3.4%. On each of those layouts, though, one of B0's ECO scripts broke its
+slew estimate or the ECO route left shorts, so both revisions stay on route-5 (commit `0985843` returns
+the flow to it, and the rebuilt final netlist is identical to route-5's).
 
 The RTL is frozen at commit `9f74df0`, the last one that changed `rtl/` (see the specification's RTL freeze
 section). B0's changes are patches in `eco/` that the build applies to a copy.
@@ -79,8 +86,8 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 11 minutes on this machine (7 passed, 0 failed at commit f293b59, on a
-fresh clone with an empty HOME).
+passed and failed steps. It took 14 minutes on this machine (7 passed, 0 failed at commit 0985843, on a
+fresh clone with an empty HOME, beside another run).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
