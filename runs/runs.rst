@@ -708,7 +708,9 @@ We then tried to give B0 back its short wires on the spread placement. Each run 
    * - r6-s
      - fence at 55%, radius 40 um
      - 3
-     - change (b): no free inverter within 100 um of its flop; with 130 um allowed, 5 pins at up to 0.78 ns
+     - change (b): no free inverter within 100 um of its flop; with 130 um allowed, 5 pins at up to 0.78 ns;
+       with a NAND2 or NOR2 standing in for a missing inverter, no free NAND2 within 100 um either, since
+       change (a) has taken the groups there
    * - r6-t
      - r6-s with four more groups at the centre of the registers that change (b) reads
      - 6
