@@ -571,7 +571,7 @@ r6-a to r6-g and route-6a: overflow and spare reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 route-5 leaves 56 tracks over the global router's adjusted capacity, one or two on an edge. Its congestion
-report puts 40 of the 55 edges in the 45 um strip under the west end of the group map (x 1,200 to 1,256 um,
+report lists 50 places, 41 of them in the 45 um strip under the west end of the group map (x 1,200 to 1,256 um,
 y 0 to 55 um) and along the map's west face, where the column's return and destination logic, the south
 pins and the wires to staging bank 2's port 0 controls turn east under the macro. The rest lie at the east
 edge of the register fence in the band and in the north pocket. Each trial ran the flow from the floorplan
@@ -630,9 +630,9 @@ B0 did not build on it. Change (a) stopped on its own estimate::
     [WARNING ECO-0018] u_heap.right_child\[4\]      sedfxtp_1                     60.2 fF   107.1 fF  0.852 ns
     [ERROR ECO-0019] 7 changed nets break the margin on the estimate
 
-At density 0.45 the 64 sibling registers of the compare spread over about 300 um, so the key-bit XOR2
-gates of the cluster lie up to 148 um from the taps, and six sedfxtp_1 outputs would drive more than
-0.62 ns of slew at ss, the script's margin under the 0.75 ns limit.
+At density 0.45 the 64 sibling registers of the compare spread out, so the key-bit XOR2 gates of the
+cluster lie up to 148 um from their taps, and six sedfxtp_1 outputs would drive more than 0.62 ns of
+slew at ss, the script's margin under the 0.75 ns limit.
 
 The least cover of route-5's logic cells at 150 um, now with B0's 16 groups held within 75 um of the
 heap compare (``make least-cover DEF=build/flow/fold_engine_final.def LEAST_COVER_OPTIONS="--cluster 16
