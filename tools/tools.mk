@@ -14,3 +14,9 @@ SIM := poppy
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
+
+# Summary lines of a trial global route (make trial-route)
+TRIAL_ROUTE_SUMMARY := Total|overflow|GRT-0101|GRT-0115
+
+# Repair of the routed layout, sourced by flow/scripts/routed_repair.tcl
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
