@@ -91,7 +91,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl afte
 FROZEN_PLACED_AREA := 295782
 GRID_UTILIZATION ?= 0.45
 OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION))
-PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
 
 # Outline from the synthesized area
 $(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
@@ -190,13 +190,13 @@ $(BUILD)/flow/detail_route.odb: $(BUILD)/flow/route.key
 
 # Repair on extracted wires, then fill
 $(BUILD)/flow/eco.key: FORCE $(BUILD)/flow/detail_route.odb
-	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl)
+	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl $(ROUTED_REPAIR_HOOK))
 
 $(BUILD)/flow/route.odb: $(BUILD)/flow/eco.key
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	cp $(BUILD)/flow/detail_route.odb $(RESULTS)/5_2_route.odb
 	cp $(BUILD)/flow/detail_route.sdc $(RESULTS)/5_1_grt.sdc
-	ROUTED_RC_RULES=$(RC_RULES).max.calibre $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_routed_repair
+	ROUTED_RC_RULES=$(RC_RULES).max.calibre ROUTED_REPAIR_HOOK=$(abspath $(ROUTED_REPAIR_HOOK)) $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_routed_repair
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(BUILD)/flow/route.sdc
 	cp $(RESULTS)/5_route.odb $@
@@ -425,7 +425,7 @@ trial-route: $(BUILD)/flow/place.odb flow/scripts/trial_global_route.tcl flow/sc
 	mkdir -p $(TRIAL_DIR)
 	TRIAL_ODB=$(abspath $<) TRIAL_DIR=$(abspath $(TRIAL_DIR)) $(PNR_BATCH) flow/scripts/trial_global_route.tcl \
 	  > $(TRIAL_DIR)/global_route.log 2>&1 || { tail -20 $(TRIAL_DIR)/global_route.log; exit 1; }
-	grep -E "Total|overflow|GRT-0101|GRT-0115" $(TRIAL_DIR)/global_route.log | tail -12
+	grep -E "$(TRIAL_ROUTE_SUMMARY)" $(TRIAL_DIR)/global_route.log | tail -12
 	python3 flow/scripts/congestion_map.py $(TRIAL_DIR)/congestion.rpt $(TRIAL_DIR)/trial.def $(TRIAL_DIR)/congestion.png
 
 # Base layer XOR

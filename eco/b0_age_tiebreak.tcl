@@ -373,6 +373,19 @@ proc tie_driven {iterm} {
   return [regexp {__conb_} [[[[driver $net] getInst] getMaster] getName]]
 }
 
+# Spares within reach of the compare centre are free to the change, and so are those within
+# register_reach of a register that it reads, where A0 places groups beside the key and age bits.
+set register_reach 40.0
+proc near_register {place} {
+  global signal_place input_names register_reach
+  foreach name $input_names {
+    if {[distance $place [dict get $signal_place $name]] <= $register_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gate_kinds {nand2 nor2 aoi21 inv mux2 xor2 buf}
 set free [dict create]
 foreach kind $gate_kinds {
@@ -392,13 +405,13 @@ foreach inst [$block getInsts] {
     }
   }
   set place [center $inst]
-  if {$usable && [distance $place $compare_center] <= $reach} {
+  if {$usable && ([distance $place $compare_center] <= $reach || [near_register $place])} {
     dict lappend free $kind [list $inst $group $place]
   }
 }
 set free_before [dict map {kind spares} $free {llength $spares}]
 set reach_groups [lsort -unique [concat {*}[lmap {kind spares} $free {lmap spare $spares {lindex $spare 1}}]]]
-utl::report "free spares within $reach um: [join [lmap {kind count} $free_before {string cat $kind " " $count}] {, }]"
+utl::report "free spares within $reach um or $register_reach um of a register read: [join [lmap {kind count} $free_before {string cat $kind " " $count}] {, }]"
 
 # Copies of the sibling bits
 # A net behind buffers and inverters of a register carries its bit or the complement, often from a
@@ -677,7 +690,7 @@ foreach gate [concat $first $rest] {
     incr index
   }
   if {$best < 0} {
-    utl::error ECO 11 "no free $kind spare left within $reach um of the heap compare for $output"
+    utl::error ECO 11 "no free $kind spare left within $reach um of the heap compare or $register_reach um of a register read for $output"
   }
   lassign [lindex [dict get $free $kind] $best] inst group place
   dict set free $kind [lreplace [dict get $free $kind] $best $best]
@@ -885,6 +898,28 @@ foreach iterm $consumers {
   connect $iterm [dict get $net_of compare_result]
 }
 
+# Spare buffers
+# A changed net that breaks the estimate's margins (below) gets a free spare buffer where one
+# improves it.
+set estimate_slew_limit 0.62
+set capacitance_share 0.8
+set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
+source [file join [file dirname [info script]] spare_buffers.tcl]
+set buffer_candidates {}
+foreach net [dict keys $touched] {
+  set out [driver $net]
+  if {$out ne "" && ![regexp {__conb_} [[[$out getInst] getMaster] getName]]} {
+    lappend buffer_candidates $net
+  }
+}
+set free_buffers [concat [dict get $free buf] [dict get $free mux2]]
+set buffers_used [eco_buffer_slow_nets $block $buffer_candidates free_buffers $estimate_slew_limit $capacitance_share b0_buffer]
+dict set free buf {}
+dict set free mux2 {}
+foreach spare $free_buffers {
+  dict lappend free [expr {[string match *_mux2 [[lindex $spare 0] getName]] ? "mux2" : "buf"}] $spare
+}
+
 # Check of the new compare
 # It must give the patched function on every vector, in the polarity of the net it replaced.
 set net_value [dict create]
@@ -922,9 +957,6 @@ if {$changes > 0} {
 # to 15% slower than this estimate, so a changed net stops the change where its estimated transition
 # passes 0.62 ns, for the limit of 0.75 ns, or its load passes 80% of the driver's Liberty
 # capacitance limit.
-set estimate_slew_limit 0.62
-set capacitance_share 0.8
-set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
 estimate_parasitics -placement
 
 set liberty_text ""
@@ -982,23 +1014,37 @@ set used [dict create]
 foreach entry $assignment {
   dict incr used [lindex $entry 1]
 }
+foreach entry $buffers_used {
+  dict incr used [expr {[string match *_mux2 [[lindex $entry 0] getName]] ? "mux2" : "buf"}]
+}
 puts $stream ""
 puts $stream [format "%-6s %5s %5s %5s" kind free used left]
 foreach kind $gate_kinds {
   set count [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
   puts $stream [format "%-6s %5d %5d %5d" $kind [dict get $free_before $kind] $count [llength [dict get $free $kind]]]
 }
-set used_groups [lsort -unique [lmap entry $assignment {lindex $entry 3}]]
+set used_groups [lsort -unique [concat [lmap entry $assignment {lindex $entry 3}] \
+  [lmap entry $buffers_used {regsub {^spare_g([0-9]+)_.*$} [[lindex $entry 0] getName] {\1}}]]]
 set untouched 0
 foreach group $reach_groups {
   if {$group ni $used_groups} {
     incr untouched
   }
 }
-puts $stream "groups within $reach um: [llength $reach_groups], [llength $used_groups] used, $untouched untouched"
+puts $stream "groups within $reach um of the centre or $register_reach um of a register read: [llength $reach_groups], [llength $used_groups] used, $untouched untouched"
 puts $stream ""
 puts $stream "[llength $assignment] gates, [dict get $depth compare_result] levels from the sibling registers to the compare result, [dict get $less_depth compare_result] after the old compare"
 puts $stream "[dict size $touched] nets changed, left to the ECO route"
+puts $stream ""
+puts $stream "spare buffers on nets that broke the margins"
+puts $stream [format "  %-16s %-28s %-28s %8s %8s" buffer net "readers moved to" before after]
+foreach entry $buffers_used {
+  lassign $entry inst before_net after_net before after
+  puts $stream [format "  %-16s %-28s %-28s %8.3f %8.3f" [$inst getName] [$before_net getName] [$after_net getName] $before $after]
+}
+if {[llength $buffers_used] == 0} {
+  puts $stream "none"
+}
 puts $stream ""
 puts $stream "taps of the sibling bits"
 puts $stream [format "%-20s %-16s %-28s %-5s %-26s %9s" gate bit net sense driver "new wire"]

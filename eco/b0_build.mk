@@ -24,7 +24,7 @@ $(B0_SYNTH_NETLIST): $(B0)/patched $(CONSTRAINTS) tools/synth.tcl
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 
 # Change (a), then change (b) on its database
-$(B0_WORK)/age_tiebreak.odb: $(FINAL_DEF) eco/b0_age_tiebreak.tcl
+$(B0_WORK)/age_tiebreak.odb: $(FINAL_DEF) eco/b0_age_tiebreak.tcl eco/spare_buffers.tcl
 	rm -rf $(B0_WORK)
 	mkdir -p $(B0_WORK)
 	cd $(B0_WORK) && B0_LIBS="$(SLOW_CORNER_LIBS)" B0_BASE_ODB=$(RESULTS)/6_final.odb B0_PATCHED_ODB=$(abspath $@) \
@@ -34,7 +34,7 @@ $(B0_WORK)/age_tiebreak.odb: $(FINAL_DEF) eco/b0_age_tiebreak.tcl
 
 $(B0_WORK)/changed_nets_age $(B0_WORK)/age_tiebreak.v: $(B0_WORK)/age_tiebreak.odb
 
-$(B0_WORK)/b0_patched.def: $(B0_WORK)/age_tiebreak.odb eco/b0_empty_status.tcl
+$(B0_WORK)/b0_patched.def: $(B0_WORK)/age_tiebreak.odb eco/b0_empty_status.tcl eco/spare_buffers.tcl
 	cd $(B0_WORK) && B0_LIBS="$(SLOW_CORNER_LIBS)" B0_BASE_ODB=$(abspath $<) B0_PATCHED_DEF=$(abspath $@) \
 	  B0_CHANGED_NETS=$(abspath $(B0_WORK))/changed_nets_status B0_NETLIST=$(abspath $(B0_WORK))/b0_patched.v \
 	  B0_REPORTS=$(abspath $(B0_WORK_REPORTS)) \

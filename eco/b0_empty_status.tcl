@@ -420,7 +420,7 @@ dict for {group size} $group_size {
 utl::report "[llength $complete_groups] complete spare groups of [dict size $group_size]"
 
 # The ECO router finds no access point on the output of spare_g15_buf between the held A0 wires
-# (DRT-0073), so that spare is not offered.
+# in run route-5, so that spare is not offered.
 set unreachable {spare_g15_buf}
 dict for {kind spares} $free {
   set kept {}
@@ -751,6 +751,29 @@ foreach net [dict keys $touched] {
     utl::error ECO 51 "[$net getName] would change, but it is a clock or special net"
   }
 }
+# Spare buffers
+# A changed net whose estimated transition passes 0.70 ns, or whose load passes its driver's
+# capacitance limit, gets a free spare buffer where one improves it.
+set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
+source [file join [file dirname [info script]] spare_buffers.tcl]
+set buffer_candidates {}
+foreach net [dict keys $touched] {
+  set out [driver $net]
+  if {$out ne "" && ![regexp {__conb_} [[[$out getInst] getMaster] getName]]} {
+    lappend buffer_candidates $net
+  }
+}
+set free_buffers [concat [dict get $free buf] [dict get $free mux2]]
+set buffers_used [eco_buffer_slow_nets $block $buffer_candidates free_buffers 0.70 1.0 b0_status_buffer]
+dict set free buf {}
+dict set free mux2 {}
+foreach spare $free_buffers {
+  dict lappend free [expr {[string match *_mux2 [[lindex $spare 0] getName]] ? "mux2" : "buf"}] $spare
+}
+foreach entry $buffers_used {
+  lappend used_groups [regsub {^spare_g([0-9]+)_.*$} [[lindex $entry 0] getName] {\1}]
+}
+
 # Check of the new logic
 # The flop's next state and the read data bit must follow the patched RTL on every vector, and the
 # old bit must be zero wherever STATUS is read.
@@ -793,11 +816,13 @@ if {$changes > 0} {
 
 # Load of the changed nets
 # Wires are estimated along Steiner trees at 0.26 fF/um, which is the extracted capacitance of
-# routed ECO nets at the slow corner (0.22 fF/um) with their usual 20% detour. A changed net that
-# breaks the 0.75 ns transition limit or its driver's Liberty capacitance limit stops the change.
+# routed ECO nets at the slow corner (0.22 fF/um) with their usual 20% detour. On route-7 a net
+# estimated at 0.736 ns came out at 0.752 ns in sign-off, 2.1% more, so a changed net whose estimated
+# transition passes 0.73 ns (0.75 ns less 2.7%), or whose load breaks its driver's Liberty capacitance
+# limit, stops the change. The spare buffers above aim at 0.70 ns.
 set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
 estimate_parasitics -placement
-set_max_transition 0.75 [current_design]
+set_max_transition 0.73 [current_design]
 sta::with_output_to_variable check_text {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -850,6 +875,16 @@ set used_groups [lsort -unique -integer $used_groups]
 puts $stream ""
 puts $stream "[llength $assignment] gates and one flop from [llength $used_groups] groups ([join $used_groups {, }]), [dict get $depth next_empty_pop_seen] levels from the registers to the flop"
 puts $stream "[dict size $touched] nets changed, left to the ECO route"
+puts $stream ""
+puts $stream "spare buffers on nets that broke the limits"
+puts $stream [format "  %-16s %-28s %-28s %8s %8s" buffer net "readers moved to" before after]
+foreach entry $buffers_used {
+  lassign $entry inst before_net after_net before after
+  puts $stream [format "  %-16s %-28s %-28s %8.3f %8.3f" [$inst getName] [$before_net getName] [$after_net getName] $before $after]
+}
+if {[llength $buffers_used] == 0} {
+  puts $stream "none"
+}
 puts $stream ""
 puts $stream "estimated load of the changed nets at the slow corner"
 puts $stream [format "%-28s %-40s %-28s %10s %9s" net driver cell load slew]

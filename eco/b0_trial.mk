@@ -39,7 +39,7 @@ $(B0_TRIAL)/a0.def: $(FINAL_DEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(B0_TRIAL)/b0_patched.def: $(B0_TRIAL)/a0.odb eco/b0_age_tiebreak.tcl
+$(B0_TRIAL)/b0_patched.def: $(B0_TRIAL)/a0.odb eco/b0_age_tiebreak.tcl eco/spare_buffers.tcl
 	rm -rf $(B0_REPORTS)
 	cd $(B0_TRIAL) && B0_LIBS="$(SLOW_CORNER_LIBS)" B0_BASE_ODB=$(abspath $<) B0_PATCHED_DEF=$(abspath $@) \
 	  B0_CHANGED_NETS=$(abspath $(B0_TRIAL)/changed_nets) B0_NETLIST=$(abspath $(B0_TRIAL)/b0_trial.v) \

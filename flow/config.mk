@@ -53,7 +53,11 @@ export POST_PDN_TCL = $(SCRIPTS)/after_pdn.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The macros leave the logic far more room than it needs, so the placer spreads it: the lower target
+# density and one site of padding in global placement cleared most of the one-track overflows that
+# global routing left in the north pocket and the band.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/tie_padding.tcl
 

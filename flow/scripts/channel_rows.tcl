@@ -2,7 +2,7 @@
 # Every pair of macros side by side in one row, with a gap of at most 60 um, leaves a channel between
 # their halos. The placer would fill it with logic and global routing then overflows at its mouths.
 # A soft placement blockage would keep it clear, but the global placer counts every placement blockage
-# against each fence region and then diverges (GPL-0305), so the channel has no rows while cells are
+# against each fence region and then diverges, so the channel has no rows while cells are
 # placed. The rows are taken out only after the taps and the rails are laid, and each removed stretch
 # is kept in a property of the block. After global placement the rows come back, before the spares are
 # placed, because the buffers that the flow puts at the memory pins after the clock tree have no other

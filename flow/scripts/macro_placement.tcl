@@ -73,9 +73,11 @@ set south_row [to_grid [expr {$south_top - $bank_height}]]
 set north_top [top_on_grid [expr {$core_ury - $north_strip}] down]
 set north_row [to_grid [expr {$north_top - $bank_height}]]
 
-# The group map stands on the staging row's foot, so that one set of met5 straps lands on the
-# ring bars of the whole south row. Its top edge is then off the 6.9 um grid.
-set map_row $south_row
+# The group map stands one met5 strap pitch above the staging row's foot, so that the straps of the
+# south row still land on its ring bars. The rows under it then carry the south pins' logic and the
+# wires from the column to staging bank 2, which overflowed the 45 um strip at its south-west corner.
+set map_lift 110.4
+set map_row [to_grid [expr {$south_row + $map_lift}]]
 
 # Orientations
 # R90 puts the port 0 data face east and its control face south. MXR90 is the same turn
@@ -108,14 +110,14 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Band fences
 # The registers and the self-test have no pins of their own. They are fenced into the middle of
-# the band, and the fence is sized at 60% density so that the band keeps room for the pass-through
+# the band, and the fence is sized at 45% density, as the placer's target, so that the band keeps room for the pass-through
 # bits and the map-update assembly. The tag table stays out of the fence: synthesis keeps no unit
 # name on its lookup multiplexer, which the placer then pulls south, so a fenced table sent every
 # entry bit across the south pocket's mouth and overflowed global routing.
 set band_bottom [expr {$south_top + $halo}]
 set band_top [expr {$north_row - $halo}]
 set band_height [expr {$band_top - $band_bottom}]
-set fence_density 0.6
+set fence_density 0.45
 
 set members {}
 set member_area 0.0

@@ -51,13 +51,14 @@ foreach inst [$block getInsts] {
     set foot [expr {[[$inst getBBox] yMin] / double($dbu)}]
     set ground [expr {$foot + [ring_bar $master vssd1] / $dbu}]
     set power [expr {$foot + [ring_bar $master vccd1] / $dbu}]
-    dict set row_feet [format %.3f $foot] [list $ground $power]
+    set offset [format %.3f [expr {fmod($ground - $core_bottom, $met5_pitch)}]]
+    set spacing [format %.3f [expr {$power - $ground - $strap_width}]]
+    dict set row_feet "$offset $spacing" {}
 }
 
-foreach foot [dict keys $row_feet] {
-    lassign [dict get $row_feet $foot] ground power
-    set offset [expr {fmod($ground - $core_bottom, $met5_pitch)}]
-    set spacing [expr {$power - $ground - $strap_width}]
+# Macros whose feet lie a whole pitch apart share one set of straps.
+foreach straps [dict keys $row_feet] {
+    lassign $straps offset spacing
     add_pdn_stripe -grid core -layer met5 -width $strap_width -spacing $spacing -pitch $met5_pitch \
         -offset $offset -starts_with GROUND
 }

@@ -3,9 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set spare_share 0.02
-set spare_reach 142.0
+set spare_reach 140.0
 set site_step 10.0
-set bin_size 10.0
 set heap_cluster_groups 16
 set heap_cluster_radius 50.0
 set status_groups 2
@@ -25,7 +24,7 @@ set spare_kinds {
   flop0 sky130_fd_sc_hd__sdfrtp_1 4 0
   mux2  sky130_fd_sc_hd__mux2_1   0 1
   xor2  sky130_fd_sc_hd__xor2_1   1 1
-  buf   sky130_fd_sc_hd__buf_1    2 1
+  buf   sky130_fd_sc_hd__buf_4    2 1
   tie   sky130_fd_sc_hd__conb_1   3 1
   flop1 sky130_fd_sc_hd__sdfrtp_1 4 1
 }
@@ -414,14 +413,71 @@ proc free_site {point} {
   return $best
 }
 
-# Sunflower around the heap compare so that every key bit of the change has a group close by
+# Groups at the registers that B0's tie-break reads
+# The tie-break taps the key bits (0 to 14) and age bits (16 to 19) of both children, and a
+# single-strength register takes only about 45 um of new wire before the change's estimate margin.
+# Every such register therefore gets a group within tap_reach, by a greedy cover of their places.
+set tap_reach 30.0
+set tap_points {}
+foreach inst $heap_compare {
+  if {[regexp {(left|right)_child\\?\[([0-9]+)\\?\]} [$inst getName] -> side bit]
+      && ($bit <= 14 || ($bit >= 16 && $bit <= 19))} {
+    lappend tap_points [row_point {*}[inst_center $inst]]
+  }
+}
+if {[llength $tap_points] != 38} {
+  utl::error FLW 918 "[llength $tap_points] key and age registers of the heap's children found, not 38"
+}
+set open_points $tap_points
+while {[llength $open_points] > 0} {
+  set best_point {}
+  set best_count 0
+  foreach point $open_points {
+    set count 0
+    foreach other $open_points {
+      if {[distance $point $other] <= $tap_reach} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best_count $count
+      set best_point $point
+    }
+  }
+  set site [free_site $best_point]
+  lappend sites $site
+  set still_open {}
+  foreach point $open_points {
+    if {[distance $point $site] > $tap_reach && $point ne $best_point} {
+      lappend still_open $point
+    }
+  }
+  set open_points $still_open
+}
+set tap_groups [llength $sites]
+
+# Sunflower around the heap compare, until 16 groups lie within 75 um of it
 set golden_angle [expr {acos(-1) * (3.0 - sqrt(5.0))}]
-for {set index 0} {$index < $heap_cluster_groups} {incr index} {
+set near_heap 0
+foreach site $sites {
+  if {[distance $site $heap_center] <= 75.0 - 5.0} {
+    incr near_heap
+  }
+}
+for {set index 0} {$near_heap < $heap_cluster_groups} {incr index} {
   set radius [expr {$heap_cluster_radius * sqrt(($index + 0.5) / $heap_cluster_groups)}]
   set angle [expr {$index * $golden_angle}]
-  lappend sites [free_site [list [expr {[lindex $heap_center 0] + $radius * cos($angle)}] \
-                                 [expr {[lindex $heap_center 1] + $radius * sin($angle)}]]]
+  set site [free_site [list [expr {[lindex $heap_center 0] + $radius * cos($angle)}] \
+                            [expr {[lindex $heap_center 1] + $radius * sin($angle)}]]]
+  lappend sites $site
+  if {[distance $site $heap_center] <= 75.0 - 5.0} {
+    incr near_heap
+  }
+  if {$index > 4 * $heap_cluster_groups} {
+    utl::error FLW 919 "only $near_heap free group sites within 70 um of the heap compare"
+  }
 }
+utl::report "spares: $tap_groups groups at the tie-break's registers, [expr {[llength $sites] - $tap_groups}] more about the heap compare"
 
 set near_status 0
 foreach site $sites {
@@ -435,97 +491,52 @@ for {set index $near_status} {$index < $status_groups} {incr index} {
                                  [expr {[lindex $status_center 1] + 25.0 * sin($angle)}]]]
 }
 
-# Logic cells counted on a grid of bins
-# A bin is covered when its centre is in reach, so the reach is cut by half a bin diagonal.
-set bin_reach [expr {$spare_reach - $bin_size / sqrt(2.0)}]
-array set ::uncovered {}
-foreach cell $logic_cells {
-  lassign $cell x y
-  incr ::uncovered([expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}])
-}
-
-# Bins within reach of a site that are still uncovered
-proc uncovered_bins {site reach size} {
-  lassign $site x y
-  set bins {}
-  for {set row [expr {int(floor(($y - $reach) / $size))}]} {$row <= int(floor(($y + $reach) / $size))} {incr row} {
-    set dy [expr {($row + 0.5) * $size - $y}]
-    if {abs($dy) > $reach} {
-      continue
-    }
-    set half [expr {sqrt($reach * $reach - $dy * $dy)}]
-    set first [expr {int(ceil(($x - $half) / $size - 0.5))}]
-    set last [expr {int(floor(($x + $half) / $size - 0.5))}]
-    for {set column $first} {$column <= $last} {incr column} {
-      if {[info exists ::uncovered($column,$row)]} {
-        lappend bins $column,$row
-      }
-    }
-  }
-  return $bins
-}
-
-proc bin_weight {bins} {
-  set weight 0
-  foreach bin $bins {
-    incr weight $::uncovered($bin)
-  }
-  return $weight
-}
-
-foreach site $sites {
-  foreach bin [uncovered_bins $site $bin_reach $bin_size] {
-    unset ::uncovered($bin)
-  }
-}
-
-# Greedy cover
-# Each new group goes to the candidate that reaches the most uncovered logic cells. A candidate's
-# count only falls as groups are added, so it is counted again only when it comes to the top.
-set queue {}
+# Cover of the rows
+# Every row is sampled, so that whatever the clock tree and repair add later lies within reach of a
+# group. Samples every third row and 8 um apart lie within 5.7 um of any site, and a narrow group's
+# cells centre 2 um off its site, so the samples are reached within 140 um for the rule's 150 um.
+set sample_rows 3
+set sample_step 8.0
+set problem_file [file join $::env(RESULTS_DIR) spare_cover.txt]
+set chosen_file [file join $::env(RESULTS_DIR) spare_cover_chosen.txt]
+set problem [open $problem_file w]
+puts $problem "reach $spare_reach"
+puts $problem "width [expr {$group_right - $group_left + 2.0}]"
+puts $problem "row_height $::row_height"
 set index 0
 foreach candidate $candidates {
-  lappend queue [list [bin_weight [uncovered_bins $candidate $bin_reach $bin_size]] $index]
+  puts $problem [format "site %d %.3f %.3f %s" $index {*}$candidate]
   incr index
 }
-set queue [lsort -integer -decreasing -index 0 $queue]
-set footprint [expr {$group_right - $group_left + 2.0}]
-while {[array size ::uncovered] > 0 && [llength $queue] > 0} {
-  set index [lindex $queue 0 1]
-  set queue [lrange $queue 1 end]
-  set candidate [lindex $candidates $index]
-  set clear 1
-  foreach site $sites {
-    if {[sites_clash $site $candidate $footprint]} {
-      set clear 0
-      break
+foreach site $sites {
+  puts $problem [format "fixed %.3f %.3f %s" {*}$site]
+}
+foreach index [lsort -integer [array names ::row_spans]] {
+  if {$index % $sample_rows != 1} {
+    continue
+  }
+  set y [expr {$::row_origin + ($index + 0.5) * $::row_height}]
+  foreach span $::row_spans($index) {
+    lassign $span x0 x1
+    set steps [expr {int(ceil(($x1 - $x0) / $sample_step))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+      puts $problem [format "point %.3f %.3f" [expr {min($x0 + $step * $sample_step, $x1)}] $y]
     }
   }
-  if {!$clear} {
-    continue
-  }
-  set bins [uncovered_bins $candidate $bin_reach $bin_size]
-  set weight [bin_weight $bins]
-  if {$weight == 0} {
-    continue
-  }
-  if {[llength $queue] > 0 && $weight < [lindex $queue 0 0]} {
-    set position [lsearch -bisect -integer -decreasing -index 0 $queue $weight]
-    set queue [linsert $queue [expr {$position + 1}] [list $weight $index]]
-    continue
-  }
-  lappend sites $candidate
-  foreach bin $bins {
-    unset ::uncovered($bin)
-  }
 }
-if {[array size ::uncovered] > 0} {
-  foreach bin [lrange [lsort [array names ::uncovered]] 0 9] {
-    lassign [split $bin ,] column row
-    utl::report [format "spares: uncovered bin at (%.0f, %.0f)" [expr {($column + 0.5) * $bin_size}] [expr {($row + 0.5) * $bin_size}]]
-  }
-  utl::error FLW 917 "[array size ::uncovered] bins of logic cells out of reach of every spare site"
+close $problem
+file delete $chosen_file
+if {[catch {exec python3 [file join [file dirname [info script]] spare_cover.py] \
+      $problem_file $chosen_file 2>@1} output]} {
+  puts $output
+  utl::error FLW 917 "spare cover failed"
 }
+puts $output
+set chosen [open $chosen_file]
+foreach index [split [string trim [read $chosen]] "\n"] {
+  lappend sites [lindex $candidates $index]
+}
+close $chosen
 set covering_groups [llength $sites]
 
 # Groups beyond the cover go to the logic cell farthest from a group, until the share is met.
