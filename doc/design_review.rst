@@ -71,8 +71,9 @@ names the testbench run (``+test=NAME``) or the flow step that covers the case.
      - high
      - A0 keeps 6 ns of routed setup slack at ss on the compare, at least 16 spare groups lie within 75 um
        of it, and change (a) is tried on the first routed A0.
-     - Routed slack of the compare path, 6.310 ns at ss (clock report, run route-4), and the trial of
-       change (a) on the routed A0, 5.067 ns left with 48 spare gates (runs b0-trial-1 and b0-trial-2)
+     - Routed slack of the compare path, 6.332 ns at ss (clock report, run route-7; 6.310 ns on route-4),
+       and the trial of change (a) on the routed A0, 4.318 ns left with 48 spare gates and 10 spare
+       buffers on route-7 (``make b0-trial``; 5.067 ns in runs b0-trial-1 and b0-trial-2)
    * - R9
      - At 45% and 1.5:1 the south pocket can come out narrower than the group map with its halos.
      - medium
@@ -210,7 +211,7 @@ in the floorplan description) and not adopted, so the block keeps the rows floor
      - medium
      - The grid's straps run the die width at 82.8 um (18 pairs). On the rows floorplan the sign-off's drop
        analysis is fed at both ends of every met5 strap (signoff/power_sources.toml).
-     - Static IR drop in the whole sign-off of route-5
+     - Static IR drop in the whole sign-off of route-5 and route-7
 
 A second reviewer, who had no part in the grid packing and got only the requirements and the floorplan
 description's section on it, tried to break it by arithmetic after the trials had run, without reading
@@ -266,4 +267,6 @@ and the last column gives the trial that showed the same fault or the reason it 
      - About 80 evenly spaced spare groups leave only 2 or 3 near the sibling compare for B0 change (a).
      - low
      - Place 4 to 6 groups by the compare.
-     - spares.tcl places 16 groups within 75 um of the compare on every floorplan (grid trials: 16 or 17)
+     - spares.tcl places 16 groups within 75 um of the compare on every floorplan (grid trials: 16 or 17),
+       and on route-7 a group within 30 um of each of the 38 registers that the tie-break reads (19
+       groups in all, the spare check and ``make b0`` on route-7)

@@ -213,7 +213,7 @@ and 1 carried both banks' data faces, and the south strip went to 45 um. The die
 Macro placement
 ---------------
 
-.. list-table:: Macro positions, lower-left corner in um, die coordinates (run route-5)
+.. list-table:: Macro positions, lower-left corner in um, die coordinates (run route-7)
    :header-rows: 1
 
    * - Instance
@@ -263,24 +263,27 @@ Macro placement
      - port 0 west: channel, port 1 east: east strip
    * - u_group_map
      - 1,223.48
-     - 56.00
+     - 166.40
      - MXR90
      - data west: south pocket column, control south: south strip
 
 The script finds each macro as ``u_macro`` inside its wrapper instance, and the positions follow from the
 core and the masters' sizes. The top edges of the 2 KB rows lie 0.8 um above a multiple of 6.9 um (739.10
 and 1,718.90 um), the placement that routed cleanly for columns of these SRAMs. The south row is moved up to
-that grid and the north row down. The group map stands on the staging row's foot, so its top edge (535.78
-um) is off that grid. This keeps one set of met5 straps on the ring bars of the whole south row (see below).
+that grid and the north row down. The group map stands one met5 strap pitch (110.4 um) above the staging
+row's foot, so that the south row's straps still land on its ring bars (see below), and its top edge
+(646.18 um) is off that grid. The rows under it carry the south pins' logic and the wires from the column
+to staging bank 2's port 0, which overflowed the 45 um strip at the map's south-west corner while the map
+stood on the staging row's foot (runs r6-e and r6-f).
 The pockets come out 747.8 um wide, with 270.3 um of rows beside the group map, and the band holds 276.7
 um of rows between the halos.
 
 The channels carry no rows while cells are placed. A soft placement blockage would keep the placer's logic
 out of them as well, but the global placer counts every placement blockage against each fence region,
-whatever its position, and diverged (GPL-0305) with the band fence in place. The rows are built with the
+whatever its position, and diverged with the band fence in place. The rows are built with the
 rest, so that they get taps and rails, and ``flow/scripts/channel_rows.tcl`` takes them out after the power
 grid and puts them back, taps included, after global placement. The spare groups are placed next, so
-that they can stand in the channels too (run route-5; up to route-4 the rows came back only after the
+that they can stand in the channels too (runs route-5 to route-7; up to route-4 the rows came back only after the
 clock tree, and 546 channel buffers lay up to 399 um from a complete group). The detailed placer then sets
 a few cells on the channel rows' ends, which the floorplan check reports. Four banks turn their data face into a
 channel, and their pin buffers have no other place near the pins: with the channels empty, the buffers
@@ -290,8 +293,8 @@ went to the channel mouths, up to 200 um from the pins, and left about 200 read-
 
 ``u_registers`` and ``u_self_test`` are fenced into the middle of the band by one exclusive region. Only
 cells that keep their module's name are caught, which in a flat netlist are the registers, the clock gates
-and the named gates. The fence is sized for 60% density, so that the rest of the band stays open for the
-pass-through and the map-update assembly.
+and the named gates. The fence is sized for 45% density, the placer's target, so that the rest of the band
+stays open for the pass-through and the map-update assembly.
 
 The plan also fenced the tag table into the band. That was tried and dropped. The fence caught the table's
 registers but not its lookup multiplexer, which synthesis leaves without a unit name, and the placer pulled
@@ -344,8 +347,10 @@ connected on that floorplan.
 Met5 is the top routing layer and carries signals too, so the chip's grid can meet the block's straps only
 at the block's west and east edges. The drop analysis therefore feeds each strap at both of its ends
 (``flow/scripts/power_sources.py`` writes the 64 points a rail into ``signoff/power_sources.toml``). With
-that feed, 87.7 mW on the workload and each memory at 3 mW, the static drop is 18.2 mV on VDD (1.01%) and
-17.8 mV on VSS (0.99%) in run route-5, which leaves about 2% of the 3% limit to the chip's grid.
+that feed, 88.9 mW on the workload and each memory at 3 mW, the static drop is 17.5 mV on VDD (0.97%) and
+17.2 mV on VSS (0.95%) in run route-7, which leaves about 2% of the 3% limit to the chip's grid. Where
+the group map stands one pitch above the staging row's foot, its ring bars meet the same straps, and the
+power grid script lays one strap set for macros whose feet lie a whole pitch apart.
 
 Checks
 ------
@@ -539,19 +544,17 @@ Open items
 
 * The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The packing into the 45% outline
   (above) did not route, so this floorplan stays.
-* The last global route before detailed routing leaves 56 tracks over the router's adjusted capacity on 55
-  edges (run route-5), at the group map's south-west corner and along its west face, where the lowest
-  pass-through bits, the return and the destination stream cross the column. No edge exceeds its physical
-  tracks, and detailed routing ends with 0 violations. Lifting the group map by one met5 strap pitch
-  (110.4 um, so that the south row's straps still land on its ring bars) cleared the corner, and a
-  placement density of 0.45 with one site of padding cleared the band and the north pocket, down to 3 to
-  6 tracks (runs r6-a to r6-t). B0's ECO scripts failed on every such layout, so the floorplan above is
-  kept as it was.
+* The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
+  edges (run route-7): two at the group map's west face, where the wires of its pins enter the halo, and
+  one in the band beside the status register. No edge exceeds its physical tracks, and detailed routing
+  ends with 0 violations. route-5 left 56 tracks at the map's south-west corner and along its west face;
+  lifting the map by one met5 strap pitch cleared the corner, and a placement density of 0.45 with one
+  site of padding cleared the band and the north pocket (runs r6-a to r6-g).
 * The channels have no rows during global placement, where the plan named soft blockages, because of the
   global placer's fault with fences. The detailed placer sets a few cells on the channel rows' ends once
   they are back, which the floorplan check reports.
 * The group map's top edge is off the 6.9 um grid.
-* The spare groups are 3.88% of instances, and one repair buffer lies 170.3 um from a complete group (run
-  route-5). A cover of samples of every row reaches every cell with 93 to 99 groups (3.3% to 3.4%), since
-  the edge strips, the channels and the north and south strips each need groups of their own; it was
-  tried with the trials above and left with them.
+* The spare groups are 3.45% of instances (run route-7) against about 2%. They cover samples of every
+  row, since the edge strips, the channels and the north and south strips each need groups of their own,
+  and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic lies
+  between 60 and 77 groups (run route-7), not proven.

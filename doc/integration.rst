@@ -38,8 +38,8 @@ Clocks and resets
 ``clk`` is the core clock at 75 MHz (13.333 ns) and ``pclk`` the APB clock at 50 MHz, asynchronous to it.
 In shift both are driven from one tester edge at 20 MHz. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through two-flop synchronizers inside the block, each in its own domain. On the
-route-5 layout the clock tree has a mean insertion delay of 3.11 ns at ss from ``clk`` to the registers,
-the register arrivals spread over 0.435 ns and the memory clock pins lie within 0.255 ns of the registers'
+route-7 layout the clock tree has a mean insertion delay of 3.39 ns at ss from ``clk`` to the registers,
+the register arrivals spread over 0.479 ns and the memory clock pins lie within 0.294 ns of the registers'
 mean (``checks/clock_report.tcl`` on extracted wires). The port budgets below are counted from that mean arrival, so the chip's tree should deliver ``clk``
 to the pin with the latency it gives its other sinks, less the block's own.
 
@@ -77,8 +77,8 @@ the whole width, a VSS and a VDD strap 3.4 um apart in pairs every 110.4 um over
 block's top routing layer and carries signals, so the chip's grid can meet the straps only at the block's
 west and east edges. The sign-off drop analysis feeds each strap at both of its ends
 (``signoff/power_sources.toml``, 64 points a rail) and counts each memory at 3 mW. With that feed the static
-drop inside the block is 18.2 mV on VDD (1.01%) and 17.8 mV on VSS (0.99%) at 88 mW on the workload, typical
-corner (run route-5). Of the 3% allowed per rail, about 2% is left for the chip's grid up to the strap ends.
+drop inside the block is 17.5 mV on VDD (0.97%) and 17.2 mV on VSS (0.95%) at 89 mW on the workload, typical
+corner (run route-7). Of the 3% allowed per rail, about 2% is left for the chip's grid up to the strap ends.
 
 Timing models
 -------------
@@ -113,7 +113,7 @@ Scan
 ----
 
 ``test_mode`` and ``scan_en`` are tied low in mission mode. The eight chains use ``scan_in[7:0]`` and
-``scan_out[7:0]`` and are 576 or 577 flops long, spare flops included. The ``pclk`` flops sit at the tail of
+``scan_out[7:0]`` and are 574 or 575 flops long, spare flops included. The ``pclk`` flops sit at the tail of
 one chain behind a lockup latch, so ``scan_out`` of that chain is driven from ``pclk``, and the tester reads
 it only in shift, where both clocks are one. Asynchronous resets are held inactive while ``test_mode`` is
 high.

@@ -303,13 +303,17 @@ synchronizer's first stage. Scan ports stand in the RTL, with scan_out driven lo
 stitched.
 
 Spare groups hold a NAND2, NOR2, AOI21, MUX2, XOR2, inverter, buffer and two sky130_fd_sc_hd__sdfrtp_1
-flops, about 2% of all instances. They are placed after global placement on a grid that leaves no logic
-cell farther than 150 um from a complete group, with at least 16 complete groups within 75 um of the heap's
-sibling compare and at least 2 within 150 um of the status register. The spare flops are on clock leaves
-and in the chains from A0 on. The placement script covers the logic cells greedily, one group at a time
-where it reaches the most cells not yet covered, and uses groups of four rows in the 30 um edge strips.
-Each used memory pin counts as a cell 17 um outside its macro, where the flow puts its buffer after the
-clock tree, and the channel rows are back when the groups are placed, so those buffers are covered too.
+flops, about 2% of all instances. The buffer is a buf_4, so that a metal-only change can drive a long
+branch; the other gates are single-strength. The groups are placed after global placement on a grid that
+leaves no logic cell farther than 150 um from a complete group, with at least 16 complete groups within
+75 um of the heap's sibling compare and at least 2 within 150 um of the status register. The spare flops
+are on clock leaves and in the chains from A0 on. The placement script first puts a group within 30 um of
+each of the 38 child registers that B0's tie-break reads (key bits 0 to 14, age bits 16 to 19), then adds
+groups about the compare until 16 lie within 70 um of it, and then covers samples of every row, taken
+every third row 8 um apart, so that the cells that the clock tree and repair add later are reached as
+well: a greedy cover with pruning and pair replacement (``flow/scripts/spare_cover.py``) at a reach of
+140 um. Groups of four rows fill the 30 um edge strips, and the channel rows are back when the groups are
+placed.
 
 B0
 --
@@ -340,12 +344,15 @@ request is still high then although it has just been served. The event sets the 
 clears it, with the set winning over a clear in the same cycle, as for the other sticky bits. The flop is
 on the core reset.
 
-Change (b) takes 14 spare gates and one spare flop (run b0-2). The event is formed beside the heap and
-scanner registers that it reads, and the flop stands there too, because the status register is about
-300 um away and no spare cell drives that far within the 0.75 ns slew limit. The clear comes from the
-STATUS write decode, and read-data bit 9 is selected by a spare multiplexer in front of the APB response
-register, driven through a pair of inverters. Change (a) takes 48 gates from the 16 groups around the
-compare and leaves the compare 4.725 ns of setup slack at ss.
+Change (b) takes 14 spare gates, one spare flop and 8 spare buffers (run b0-3). The event is formed
+beside the heap and scanner registers that it reads, and the flop stands there too, because the status
+register is about 300 um away and no single-strength spare drives that far within the 0.75 ns slew
+limit. The clear comes from the STATUS write decode, and read-data bit 9 is selected by a spare
+multiplexer in front of the APB response register, driven through a pair of inverters. Change (a) takes 48
+gates and 10 spare buffers from 16 of the 19 groups at the compare and leaves the compare 4.373 ns of
+setup slack at ss. In both changes a changed net that would break the slew or load margin on the
+estimate gets a free spare buf_4, or a spare MUX2 with its select tied low, in front of the pins that the
+change added (``eco/spare_buffers.tcl``).
 
 Verification
 ------------

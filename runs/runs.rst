@@ -212,6 +212,44 @@ diagnosis and the fix.
      - 3 to 172
      - n/a
      - n/a
+   * - r7-a to r7-f
+     - spares by a cover of every row, buf_4 in the groups, spare buffers in the ECO scripts, the heap
+       cluster at the tie-break's registers, on route-5's and route-6a's placement (record below)
+     - final layout; B0 stopped in change (a) or the ECO route
+     - n/a
+     - n/a
+     - n/a
+     - 3 to 46
+     - n/a
+     - n/a
+   * - route-6
+     - route-6a's placement (density 0.45, padding, group map lifted one strap pitch), spares that cover
+       every row, the heap cluster at the tie-break's registers, buf_4 in the groups
+     - whole sign-off, stopped after electrical failed
+     - slack passed
+     - 0
+     - slack passed
+     - 3
+     - n/a
+     - n/a
+   * - route-7
+     - route-6 with the repair on extracted wires aiming at 0.72 ns transitions
+     - whole sign-off
+     - +0.547
+     - 0
+     - +0.120
+     - 3
+     - 0
+     - 289,749
+   * - b0-3
+     - B0 from route-7, both changes with spare buffers
+     - whole sign-off
+     - +0.546
+     - 0
+     - +0.120
+     - changed nets only
+     - 0
+     - 289,749
 
 Records
 -------
@@ -245,11 +283,9 @@ place-2 and place-3: south pins and the group map's strip
 
 After detailed placement the worst setup path was scan_en to the scan enable of far spare flops, which the
 flow times at the mission clock because it leaves scan_en free for hold repair (-1.485 ns, fixed by the
-repair after the clock tree). Global routing overflowed 9,464 tracks::
-
-    [WARNING GRT-1285] 482 nets must cross the edge of the area from (1186.8, 0.0) to (2028.6, 48.3) um,
-    but at these settings the router counts 309 tracks across it ... Macros there: u_group_map.u_macro,
-    u_stage_bank2.u_macro.
+repair after the clock tree). Global routing overflowed 9,464 tracks: the router found 482 nets that had
+to cross the strip from (1186.8, 0.0) to (2028.6, 48.3) um, under the group map and staging bank 2,
+against 309 tracks there (the router's lines are in ``tools/logs/route_excerpts.txt``).
 
 The 388 south pins ran 107 um on past the column, under the group map, so their wires ran along the 31 um
 strip below it. Keeping the pins under the column (place-3) halved the overflow, and the platform's layer
@@ -347,15 +383,12 @@ XOR2 and one NOR2 left within 75 um), and the router moved five clock nets, whic
 will not allow.
 
 route-4: the south pocket's column, the chain tail and the spare cover
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three changes on route-3. The column beside the group map went from 250 to 270 um, which takes the
 mouth of the south pocket from 860 to 912 nets (840 cross it) and global routing from 127 to 43
-congestion markers. A first try at 280 um lost the south row's ground straps::
-
-    [WARNING PSM-0039] Unconnected instance u_stage_bank0.u_macro/vssd1 at location (248.390um, 397.550um).
-    [ERROR PSM-0069] Check connectivity failed on VSS.
-
+congestion markers. A first try at 280 um lost the south row's ground straps: the power grid check found
+staging bank 0's vssd1 unconnected at (248.39, 397.55) um and failed on VSS (``tools/logs/route_excerpts.txt``),
 because the north row's met5 straps then fell 6.9 um from the south row's. The tail chain now always ends
 on u_core_active_sync.second_stage. The spare groups are placed by a greedy covering of the logic cells
 with a reach of 142 um, and four-row groups fill the edge strips: 95 groups (3.31%) in place of 143
@@ -399,13 +432,9 @@ The die-area goal asks for the 45% outline, a die of 2,295.40 by 1,539.52 um, wh
 1,751.68 um. The only packing that fits puts the nine macros in three rows of three, unturned, with 226 um
 of each row and 268 um of the height left for rows. Sixteen placements of that packing were routed globally
 (the floorplan description lists them with their changes). The best that keeps every used macro face on
-rows, grid-4a, gave::
-
-    Total           855942        365170           42.66%             8 /  6 / 2822
-    [INFO GRT-9011] Tightest area (690.0, 496.8) (717.6, 524.4) um: 133% of what detailed routing can fill;
-    2.5% of the die is above 100%.
-
-against 37 tracks and 0.3% for the rows floorplan on the same step. grid-1, the best overall, went on
+rows, grid-4a, used 42.66% of 855,942 tracks with 2,822 over, its tightest area at (690.0, 496.8) to
+(717.6, 524.4) um asked for 133% of what detailed routing can fill, and 2.5% of the die was above 100%
+(``tools/logs/route_excerpts.txt``), against 37 tracks and 0.3% for the rows floorplan on the same step. grid-1, the best overall, went on
 through the clock tree and repair, and its global route before detailed routing left 3,733 tracks over with
 3.14% of the routing cells congested, so the flow stopped before detailed routing.
 
@@ -724,3 +753,215 @@ which both revisions close. Overflow and spare reach therefore stay open on A0, 
 closes them: the group map lifted one strap pitch, a placement density of 0.45 with one site of padding,
 and spares that cover every row. Carrying those into A0 needs B0's change (b) and the compare's readers
 planned into the spare layout first.
+
+r7-a to r7-f and route-6: spares that B0 can use on the spread placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The r6 runs showed that B0's scripts held only for route-5's spare layout. Two causes were common to
+them. First, every spare is a single-strength cell: a changed net that came out long broke the
+estimate, and nothing could drive it harder. Second, the 16 groups of the heap cluster stood in a
+sunflower of 50 um about the centroid of all 64 child registers, while the tie-break reads only the key
+bits (0 to 14) and age bits (16 to 19). On the spread placement those 38 registers lie up to 150 um from
+that centroid, so a sedfxtp_1 key register drove a new branch of 50 um or more to its XOR2.
+
+Three changes answer them, in the ECO scripts and in A0's spares:
+
+* Spare buffers in both ECO scripts (``eco/spare_buffers.tcl``). A changed net that breaks the
+  script's margin on the estimate gets a free spare buffer, or a spare MUX2 whose select and other input
+  stay tied low. On an A0 net only the pins that the change added move behind it, so the A0 readers keep
+  their load; on a net of the change, the farthest readers move. Every free buffer near the driver, the
+  readers and the point between is tried on the estimate, and the one that leaves the lower ratio of the
+  two nets to their margins is kept. The margins themselves are unchanged (0.62 ns and 80% of the
+  driver's capacitance limit for change (a), the 0.75 ns limit for change (b)).
+* The group's buffer is buf_4 in place of buf_1, so that a buffer can take a long branch.
+* The heap cluster starts with a greedy cover of the 38 registers that the tie-break reads, one group
+  within 30 um of each, and the sunflower then adds groups until 16 lie within 70 um of the compare
+  centre, against the check's 75 um. Change (a) takes spares within 75 um of the centre or within 40 um
+  of a register it reads.
+
+Each run built A0 to the final layout and then ``make b0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Spares (A0)
+     - Where B0 stopped
+   * - r7-a
+     - route-5 with spares by the cover of every row (r6's spare_cover.py)
+     - n/a
+     - 98 groups, 3.54%, 99.99% within 150 um, farthest 153.0 um
+     - change (a): 3 nets over the margin, two sedfxtp_1 key registers and one XOR2
+   * - r7-b
+     - route-5 with the same cover of the placed cells instead of the rows
+     - n/a
+     - 95 groups, 3.38%, 99.89%, farthest 174.1 um
+     - with spare buffers, both estimates pass; the ECO route left 24 shorts among the changed nets in
+       the cluster. Releasing the held A0 signal wires within 3 um of them for a second route made it
+       worse (131 nets released, 82 violations; a third round 64), so that was dropped
+   * - r7-c
+     - r7-a with four groups at the status register
+     - n/a
+     - 3.62%, 100%, farthest 149.9 um
+     - change (b): 16 pins over 0.75 ns; with spare buf_1 buffers, 7 pins at 0.87 ns
+   * - r7-d
+     - r7-a with buf_4 and the spare buffers
+     - 46
+     - 98 groups, 3.51%, 100%, farthest 147.2 um
+     - change (a): right_child[6] at 0.626 ns against 0.62 after its buffer; that register's A0 net alone
+       is 28 fF and 0.426 ns, and the nearest free buffer stood 50 um away
+   * - r7-e
+     - route-6a (density 0.45, padding, group map lifted, row cover) with buf_4 and the spare buffers
+     - 3
+     - 3.47%, 100%, farthest 145.1 um
+     - change (a): four key registers at 0.66 to 0.72 ns, 60 to 150 um from the cluster
+   * - r7-f
+     - r7-d with the cluster at the tie-break's registers
+     - 41
+     - 102 groups, 3.68%, farthest 150.6 um
+     - both estimates pass; the ECO route left 70 violations at the compare, where change (b)'s gates
+       stand among change (a)'s on route-5's placement
+   * - route-6
+     - r7-e with the cluster at the tie-break's registers
+     - 3
+     - 99 groups, 3.45%, 100%, farthest 146.6 um
+     - B0 builds: both estimates pass with spare buffers, and the ECO route leaves 0 violations
+
+route-6 took 3 tracks of overflow before detailed routing (two edges at the group map's west face, where
+its pins' wires enter the halo, and one in the band beside the status register) and put every logic cell
+within 150 um of a complete group. ``make b0`` built B0 on it (``b0.rpt``: both estimates passed, the
+ECO route left 0 violations, equivalence proved, base-layer XOR empty). The whole sign-off of A0 passed
+slack, crossings, placement, grid and the rest up to the macros, but electrical failed by 3 ps::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew17414/A 0.7528 ns (at most 0.75),
+    hold17229/X 0.7527 ns (at most 0.75)
+
+on a net that the last round of the repair on extracted wires had buffered and routed again, and that
+the repair's own extraction, coarser than sign-off's on most nets, had passed. The run was stopped there.
+
+route-7: the repair aims at 0.72 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route-7 is route-6 with ``set_max_transition 0.72`` in the repair on extracted wires, while the
+constraints and sign-off keep 0.75 ns. The repair then found 49 transitions over in its first round and
+3 in its second, buffered them, and ended at 0 with setup +0.333 and hold +0.149 ns on its own
+extraction. The stages before it are those of route-6, so the placement, the spares and the global route
+are unchanged. The clean rebuild of the committed flow (``make final`` from the floorplan) gives the
+same final netlist and DEF. The whole sign-off gave::
+
+    PASS  electrical   28 of 28 items passed, 772 s
+    PASS  slack        63 of 63 items passed, 778 s
+    PASS  ir           2 of 2 items passed, 1291 s
+    PASS  lvs          11 of 11 items passed, 1481 s
+    PASS  drc          3 of 3 items passed, 2006 s
+    OPEN  goals        4 of 5 items passed
+            fail die_area_um2: 4.5792e+06 (at most 3.54e+06)
+    figures: bench_cycles_per_unit=259.9 bench_victim_cycles=8 power_mw=88.937 setup_slack_ns=0.54707
+    hold_slack_ns=0.1198 die_aspect_ratio=1.4924
+    SIGNOFF OPEN fold_engine (not signed off): 28 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - route-7
+   * - Setup WNS, func ss / tt / ff (ns)
+     - +0.544 / +2.993 / +3.989
+     - +0.547 / +3.004 / +3.986
+   * - Setup WNS, shift and capture at ss (ns)
+     - +20.157
+     - +20.295
+   * - Hold WNS at ff / tt / ss (ns)
+     - +0.125 / +0.250 / +0.495
+     - +0.120 / +0.251 / +0.515
+   * - Heap compare, setup slack at ss (ns)
+     - 6.322
+     - 6.332 (clock report), 6.333 (``make b0-trial``)
+   * - Static drop VDD / VSS, fed at the strap ends
+     - 18.2 mV (1.01%) / 17.8 mV (0.99%)
+     - 17.5 mV (0.97%) / 17.2 mV (0.95%)
+   * - Power on the workload at tt
+     - 87.7 mW
+     - 88.9 mW
+   * - Clock: register spread, mean insertion at ss, memory clock pins from the registers' mean
+     - 0.435 ns, 3.11 ns, within 0.255 ns
+     - 0.479 ns, 3.39 ns, within 0.294 ns
+   * - Port register skew at ss (limit 0.5 ns)
+     - 0.189 ns
+     - 0.312 ns
+   * - Global route before detailed routing
+     - 56 tracks over on 55 edges
+     - 3 tracks over on 3 edges
+   * - Spare groups, share, logic within 150 um, farthest logic cell
+     - 107, 3.88%, 99.95%, 170.3 um
+     - 99, 3.45%, 100%, 146.6 um
+   * - Scan chains
+     - 577/577/576 x 6
+     - 575/575/574 x 6
+   * - Cell area (um2)
+     - 287,442
+     - 289,749
+
+``make b0-trial`` on route-7 took change (a) from 16 of the 19 groups within 75 um of the compare or 40 um
+of a register that it reads (16 of them within 75 um of the compare, by the spare check), with 48 gates
+and 10 spare buffers (six buf_4 and four MUX2), and left the compare 4.318 ns of setup slack at ss against A0's 6.333 ns.
+
+The least cover of the logic cells at 150 um, with 16 groups held within 75 um of the compare
+(``make least-cover DEF=build/flow/fold_engine_final.def LEAST_COVER_OPTIONS="--cluster 16
+--allow-bound"``), ended at the solver's 1,500 s limit between 60 and 78 groups on route-6 and between 60
+and 77 groups (2.2% to 2.7%) on route-7, against the 99 of the cover of every row::
+
+    least groups           between 60 and 77, not proven
+    share                  2.70% (77 groups of 9 cells, 25630 instances with 10 per group)
+    LEAST COVER BOUND: 60 to 77 groups at 150 um
+
+.. image:: route-7-congestion.png
+
+.. image:: route-7.png
+
+b0-3: B0 on route-7
+~~~~~~~~~~~~~~~~~~~
+
+``make b0`` on route-7. Change (a) took 48 gates and 10 spare buffers (six buf_4, four MUX2) from 16 of
+the 19 groups at the compare; change (b) took 14 gates, the flop and 8 spare buffers. On route-7 the
+first build of change (b) stopped its buffers at the 0.75 ns limit on the estimate, and the whole
+sign-off of that B0 failed electrical by 1.5 ps::
+
+    fail slew/func/ss_100C_1v60: 5 pins over; worst spare_g20_buf/A 0.7515 ns (at most 0.75),
+    _12393_/A2 0.7514 ns (at most 0.75)
+
+The net was estimated at 0.736 ns, 2.1% under sign-off's extraction. Change (b) now aims its buffers at
+0.70 ns and stops at 0.73 ns on the estimate: the buffer on that net got a second one in front of it
+(0.617 of the margin), and two more nets got a second buffer. The build's own checks::
+
+    changed nets routed: 153 (0 left unrouted)
+    violations in the finished wiring: 0
+    antenna violations on the changed nets: 0
+    B0 netlist against the B0 RTL: equivalence: proved
+    A0 netlist against the B0 RTL, which must differ: Verdict: NOT-EQUIVALENT
+    netlist with change (a) alone against the B0 RTL, which must differ: Verdict: NOT-EQUIVALENT
+    base layer XOR against A0: base layer XOR: PASS, 23 layers compared
+    b0 compare_slack 4.373
+
+B0 used 81 spare cells from 21 groups: 16 nand2_1, 15 xor2_1, 13 nor2_1, 12 buf_4, 10 inv_1, 8 mux2_1,
+6 a21oi_1 and the sdfrtp_1 flop. 78 groups stay complete (2.72% of instances), 90.49% of the logic lies
+within 150 um of one and the farthest cell 274.1 um away, and 2 complete groups are left within 75 um of
+the compare.
+
+The whole sign-off of b0-3 gave::
+
+    PASS  frozen       7 of 7 items passed, 291 s
+    PASS  electrical   28 of 28 items passed, 761 s
+    PASS  slack        63 of 63 items passed, 762 s
+    PASS  lvs          11 of 11 items passed, 940 s
+    PASS  ir           2 of 2 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 1769 s
+    figures: bench_cycles_per_unit=259.9 bench_victim_cycles=8 synth_cells=13209 power_mw=88.943
+    setup_slack_ns=0.54553 hold_slack_ns=0.1198
+    SIGNOFF OPEN fold_engine_b0 (not signed off): 29 passed; open: goals
+
+Setup at ss is +0.546 ns (A0 +0.547), hold at ff +0.120 ns, and the static drop 17.5 mV on VDD, as on
+A0. ``make b0-reset-sim`` passes on the B0 netlist.

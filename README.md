@@ -6,7 +6,7 @@ decoder, checks their CRC-32, and writes them out as 16-unit wordline groups wit
 unit. The buffer manager's 290-bit write-data bus crosses it from west to east in two register stages. It
 is one flat block in sky130hd at 75 MHz with nine SRAM macros.
 
-![Routed A0 layout, run route-5](runs/route-5-small.png)
+![Routed A0 layout, run route-7](runs/route-7-small.png)
 
 Two revisions are built. A0 is the layout of the frozen RTL, and B0 is a metal-only respin of it that
 wires two changes from spare cells: the heap's sibling compare resolves equal valid counts toward the older
@@ -14,18 +14,18 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 ## Targets and results
 
-A0 figures come from run route-5, built from commit `650004d` (the layout is the same at the last commit;
-`c54469d` changed it for trials and `0985843` returned it), and B0 figures from run b0-2, built from A0 by the ECO scripts of commit `59dc678`. They are read from
-the sign-off command's whole run on each revision (`runs/signoff.csv`) and the project's own checks, unless
-another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
+A0 figures come from run route-7 and B0 figures from run b0-3, built from A0 by the ECO scripts; both
+were built from commit `14ec0bd`, and a clean rebuild of that commit gives the same final netlists
+and DEF. They are read from the sign-off command's whole run on each revision (`runs/signoff.csv`) and the
+project's own checks, unless another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | A0 (route-5) | B0 (b0-2) |
+| Target | Specification | A0 (route-7) | B0 (b0-3) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, the die-area goal is open | not signed off: SIGNOFF OPEN, 29 checks pass, the die-area goal is open |
-| Setup, func, WNS at ss / tt / ff | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.544 / +2.993 / +3.989 ns, TNS 0 | +0.544 / +2.994 / +3.990 ns, TNS 0 |
-| Setup, shift and capture | 50 ns | +20.157 ns or more, TNS 0 | +20.162 ns or more, TNS 0 |
-| Hold, every mode | met at ff | +0.125 ns at ff, +0.250 at tt, +0.495 at ss | +0.124 ns at ff, +0.249 at tt, +0.497 at ss |
-| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.322 ns | 4.725 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
+| Setup, func, WNS at ss / tt / ff | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 / +3.004 / +3.986 ns, TNS 0 | +0.546 / +3.004 / +3.986 ns, TNS 0 |
+| Setup, shift and capture | 50 ns | +20.295 ns or more, TNS 0 | +20.295 ns or more, TNS 0 |
+| Hold, every mode | met at ff | +0.120 ns at ff, +0.251 at tt, +0.515 at ss | +0.120 ns at ff, +0.252 at tt, +0.515 at ss |
+| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.332 ns (clock report); the trial of change (a) on route-7 leaves 4.318 ns (`make b0-trial`) | 4.373 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlists | 259.90 (RTL); the workload passes on the final netlist (gate simulation, 24 of 24 runs) | 259.90 (B0 RTL); the workload passes on the final netlist (gate simulation, 24 of 24 runs) |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles |
 | Outstanding reads | 24 to 40 | 40 | 40 |
@@ -33,26 +33,27 @@ another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
 | Outline | 1.5:1; die at most 3,540,000 um2, aspect 1.48 to 1.52 | 2,614.18 x 1,751.68 um, 4,579,200 um2 (open), aspect 1.492 | the same |
 | Utilization | 45% at the start | 17.6% placed, the macros bind (floorplan check) | the same |
 | Pins | pass-through west and east in bit order, south buses south, rest north | as specified (floorplan check) | the same |
-| Routing | met1 to met5, no overflow before detailed routing | 56 tracks over the adjusted capacity on 55 edges, none over the physical tracks (open); 0 router violations | changed nets only, 0 violations |
-| Clock tree | skew, memory clock pins balanced | register spread 0.435 ns, insertion 3.11 ns mean at ss; memory clock pins within 0.255 ns of the registers' mean; port register skew 0.189 ns (limit 0.5) | clock nets unchanged |
-| Scan | eight chains within 5% | 577/577/576 x 6 flops; shift simulation of the final netlist passes | chains unchanged |
+| Routing | met1 to met5, no overflow before detailed routing | 3 tracks over the adjusted capacity on 3 edges, none over the physical tracks (open); 0 router violations | changed nets only, 0 violations |
+| Clock tree | skew, memory clock pins balanced | register spread 0.479 ns, insertion 3.39 ns mean at ss; memory clock pins within 0.294 ns of the registers' mean; port register skew 0.312 ns (limit 0.5) | clock nets unchanged |
+| Scan | eight chains within 5% | 575/575/574 x 6 flops; shift simulation of the final netlist passes | chains unchanged |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | four-state simulation passes on the final netlist (`make b0-reset-sim`) |
-| Spares | near 2% of instances, no logic over 150 um from a complete group | 107 groups, 3.88%; farthest logic cell 170.3 um (open) | 63 spare cells used (16 groups); 91 groups stay complete, 3.30%; 91.94% of logic within 150 um of one, farthest 245.5 um |
+| Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 81 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches, with the B0 tests sibling_age and empty_pop |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20 |
-| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets (run b0-1 failed slew and load, see runs) |
-| Static IR drop | 3% per rail, macros at 3 mW | 18.2 mV (1.01%) VDD, 17.8 mV (0.99%) VSS, fed at both ends of every met5 strap | 18.2 mV (1.01%) VDD, the same feed |
+| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets (run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps; see runs) |
+| Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, fed at both ends of every met5 strap | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, the same feed |
 | DRC, LVS | clean | pass (KLayout deck), LVS pass | pass, LVS pass; [frozen] holds base layers, placement, clock tree, ports and pins |
 | Equivalence | final netlist equal to the RTL | pass | B0 netlist proved equal to the RTL with both patches; A0 and change (a) alone proved different |
 | Base layers | B0 equal to A0 through li1 and licon | n/a | XOR of 23 layers: no difference |
-| Power | workload at tt | 87.7 mW | 87.7 mW |
+| Power | workload at tt | 88.9 mW | 88.9 mW |
 
 ## Status
 
 Neither revision is signed off, and release 1.0 is not declared. The whole sign-off passes every check on
-both revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-5 and
-b0-2). `signoff run --release` allows nothing open and was not run. The own spare check fails on both revisions, and the other own checks pass on A0 (floorplan, scan
-shift, four-state reset; clock report in `build/flow`).
+both revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and
+b0-3). `signoff run --release` allows nothing open and was not run. The own spare check fails on A0 (the
+share), and the other own checks pass (floorplan, scan shift, four-state reset on both revisions; clock
+report in `build/flow`).
 
 What is open stands in `signoff/pending`:
 
@@ -60,19 +61,24 @@ What is open stands in `signoff/pending`:
   packing of the nine macros into that outline, three rows of three, was placed and routed globally in
   sixteen variants (runs grid-1 to grid-7, floorplan description). None came near the zero overflow that
   detailed routing needs, so both revisions keep the two-row floorplan.
-* The spare groups are 3.88% of instances against about 2%, and one repair buffer lies 170.3 um from a
-  complete group. The least cover of route-5's logic at 150 um that keeps B0's 16 groups at the
-  heap compare lies between 58 and 76 groups, 2.15% to 2.79% (`make least-cover` with `--cluster 16`,
-  stopped at its 1,500 s limit without proving the optimum), against the 107 that the placement sets down.
-* The last global route before detailed routing leaves 56 tracks over the router's adjusted capacity
-  beside the group map. No edge is over its physical tracks, and detailed routing ends with 0 violations.
+* The spare groups are 3.45% of instances against about 2%. Every logic cell lies within 150 um of a
+  complete group, because the groups cover samples of every row, so that the buffers that the clock tree
+  and repair add later are reached too, and 19 groups stand at the heap compare for B0's tie-break. The
+  least cover of route-7's logic at 150 um that keeps 16 groups within 75 um of the compare lies between
+  60 and 77 groups, 2.2% to 2.7% (`make least-cover` with `--cluster 16`, stopped at its 1,500 s limit
+  without proving the optimum), against the 99 that the placement sets down.
+* The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
+  edges, two at the group map's west face and one in the band beside the status register. No edge is over
+  its physical tracks, and detailed routing ends with 0 violations.
 
-Trials after route-5 (runs r6-a to r6-t in [runs/runs.rst](runs/runs.rst)) took the last two items
-most of the way on A0 alone: with the group map lifted one met5 strap pitch, placement at density 0.45
-with one site of padding and spare groups that cover every row, 3 to 6 tracks of overflow were left, and
-every logic cell lay within 150 um of a group, at a share of 3.3% to 3.4%. On each of those layouts, though, one of B0's ECO scripts broke its
-slew estimate or the ECO route left shorts, so both revisions stay on route-5 (commit `0985843` returns
-the flow to it, and the rebuilt final netlist is identical to route-5's).
+route-7 replaced route-5 (56 tracks of overflow, 107 groups at 3.88% with a repair buffer 170.3 um from a
+group). Its placement lifts the group map one met5 strap pitch and spreads the cells (density 0.45 with one
+site of padding), and its spare groups cover every row. B0's ECO scripts failed on such layouts until
+they could put a spare buffer in front of a long changed net and the heap cluster stood at the registers
+that the tie-break reads (runs r6-a to r7-f in [runs/runs.rst](runs/runs.rst)). Weaknesses found on the
+way and not closed: the estimate of change (b) read 2.1% under sign-off's extraction on one net, so its
+margin of 2.7% rests on that one observation; and change (b) still shares groups with change (a) around
+the compare, so its gates drive up to 94 um on single-strength spares.
 
 The RTL is frozen at commit `9f74df0`, the last one that changed `rtl/` (see the specification's RTL freeze
 section). B0's changes are patches in `eco/` that the build applies to a copy.
@@ -86,12 +92,12 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 14 minutes on this machine (7 passed, 0 failed at commit 0985843, on a
-fresh clone with an empty HOME, beside another run).
+passed and failed steps. It took 14 minutes on this machine (7 passed, 0 failed at commit 14ec0bd, on a
+fresh clone with an empty HOME, beside other runs).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
-runs the whole sign-off on each revision (about 25 minutes each, most of it DRC) and then the own checks
+runs the whole sign-off on each revision (25 to 35 minutes each, most of it DRC) and then the own checks
 (`make own-checks`: floorplan, spare, scan shift and four-state reset checks, the last on both revisions). Single stages are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
 `b0` and `views` (the hand-off views of both revisions). Other targets: `b0-rtl-sim` (the testbench on the
