@@ -250,6 +250,15 @@ diagnosis and the fix.
      - changed nets only
      - 0
      - 289,749
+   * - r8-a to r8-c
+     - pin buffers in two columns, groups at change (b)'s registers, more congestion iterations (record below)
+     - final layout and B0 (r8-b); global route (r8-c)
+     - n/a
+     - n/a
+     - n/a
+     - 9 / 7 / 129
+     - n/a
+     - n/a
 
 Records
 -------
@@ -964,4 +973,37 @@ The whole sign-off of b0-3 gave::
     SIGNOFF OPEN fold_engine_b0 (not signed off): 29 passed; open: goals
 
 Setup at ss is +0.546 ns (A0 +0.547), hold at ff +0.120 ns, and the static drop 17.5 mV on VDD, as on
-A0. ``make b0-reset-sim`` passes on the B0 netlist.
+A0. ``make b0-reset-sim`` passes on the B0 netlist. The gate simulation of the workload printed
+``FIGURE cycles_per_unit 259.90`` and ``FIGURE victim_cycles 8`` on the B0 final netlist, and on A0's
+(``signoff run signoff/fold_engine.toml --only gatesim`` on route-7, 24 of 24 runs passed).
+
+r8-a to r8-c: the last 3 tracks of overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes on route-7 were tried against the 3 tracks that its last global route leaves. Two of the
+three edges lie at the group map's west face, in the gcell column where the memory pin buffers stand 14 um
+from the macro, and their nets include those buffers. None was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against route-7
+     - Overflow (tracks)
+     - Finding
+   * - r8-a
+     - the memory pin buffers at 14 and 22 um from the macro in turn along each face, in two gcell columns
+     - 9
+     - worse; the placement around the buffers moved and new edges came up
+   * - r8-b
+     - r8-a with four spare groups at the centre of the registers that B0's status change reads
+     - 7
+     - B0 built with 5 spare buffers in change (b) in place of 8, but the share rose to 3.59%
+   * - r8-c
+     - 100 congestion iterations in the first global route in place of 30
+     - 129
+     - the first route left 9 tracks, and the incremental routes of the repairs after it 377 and then 129
+
+The last global route's overflow moves with any change to the placement or the routes in front of it, and
+none of these took it below route-7's 3 tracks, so route-7 is kept with the overflow listed in
+``signoff/pending``.
