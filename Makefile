@@ -343,7 +343,7 @@ reset-sim: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	  RESET_SIM_LOG=$(BUILD)/reset_sim/final.log
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim b0-reset-sim
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim b0-reset-sim b0-slew-check
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \

@@ -549,11 +549,15 @@ Open items
   one in the band beside the status register. No edge exceeds its physical tracks, and detailed routing
   ends with 0 violations. route-5 left 56 tracks at the map's south-west corner and along its west face;
   lifting the map by one met5 strap pitch cleared the corner, and a placement density of 0.45 with one
-  site of padding cleared the band and the north pocket (runs r6-a to r6-g).
+  site of padding cleared the band and the north pocket (runs r6-a to r6-g). The map's west face, where
+  all its pins lie, stands 2.18 um into the router's 6.9 um cell, which leaves that cell few horizontal
+  tracks to the pins. Moved 2.98 um west, so that the map takes 0.8 um of the cell, the face came clear
+  (run r9-b), but the vertical edges along a line across the north pocket, where the tag table's 1,080
+  location bits run, then overflowed by 18 to 59 tracks, so route-7's placement stays (runs r9-a to r9-d).
 * The channels have no rows during global placement, where the plan named soft blockages, because of the
   global placer's fault with fences. The detailed placer sets a few cells on the channel rows' ends once
   they are back, which the floorplan check reports.
-* The group map's top edge is off the 6.9 um grid.
+* The group map's top edge and its pin face are off the 6.9 um grid (see the overflow above).
 * The spare groups are 3.45% of instances (run route-7) against about 2%. They cover samples of every
   row, since the edge strips, the channels and the north and south strips each need groups of their own,
   and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic lies

@@ -352,7 +352,10 @@ multiplexer in front of the APB response register, driven through a pair of inve
 gates and 10 spare buffers from 16 of the 19 groups at the compare and leaves the compare 4.373 ns of
 setup slack at ss. In both changes a changed net that would break the slew or load margin on the
 estimate gets a free spare buf_4, or a spare MUX2 with its select tied low, in front of the pins that the
-change added (``eco/spare_buffers.tcl``).
+change added (``eco/spare_buffers.tcl``). The B0 build then reports every changed net's transition and
+load on its estimate and on the routed B0's extracted wires (``eco/b0_estimate_report.tcl``), and the B0
+slew check fails when a changed net passes 0.75 ns there. On b0-3 one net, ``b0_slot_free_idle``, does
+(0.7609 ns; 0.7368 ns on sign-off's parasitics), which is listed open.
 
 Verification
 ------------

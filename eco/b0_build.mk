@@ -99,6 +99,25 @@ $(B0)/timing.txt: $(B0_FINAL_DEF) eco/b0_trial_timing.tcl $(CONSTRAINTS)
 	  REPLACED_NET=$$(cat $(abspath $(B0_WORK_REPORTS))/replaced_net) \
 	  $(PNR_BATCH) $(abspath eco/b0_trial_timing.tcl) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 
+# Estimate against extraction on every changed net, from the SPEF of the timing step. The report
+# counts the changed nets over the slew limit; the B0 slew check (an own check) fails on any.
+# $(1) report, $(2) gate (0 or 1), $(3) log
+define b0_estimate
+	cd $(B0_WORK) && B0_LIBS="$(SLOW_CORNER_LIBS)" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$(abspath $(B0_FINAL_DEF)) \
+	  FUNC_SDC=$(abspath constraints/fold_engine_func.sdc) TIMING_SPEF=$(abspath $(B0_WORK))/b0_slow.spef \
+	  CHANGED_NETS_AGE=$(abspath $(B0_WORK))/changed_nets_age CHANGED_NETS_STATUS=$(abspath $(B0_WORK))/changed_nets_status \
+	  ESTIMATE_REPORT=$(abspath $(1)) SLEW_GATE=$(2) $(PNR_BATCH) $(abspath eco/b0_estimate_report.tcl) > $(3) 2>&1
+endef
+
+$(B0)/estimate.txt: $(B0)/timing.txt $(B0_WORK)/changed_nets eco/b0_estimate_report.tcl
+	$(call b0_estimate,$@.new,0,estimate.log) || { tail -20 $(B0_WORK)/estimate.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: b0-slew-check
+b0-slew-check: $(B0)/timing.txt $(B0_WORK)/changed_nets eco/b0_estimate_report.tcl
+	status=0; $(call b0_estimate,$(B0_WORK)/slew_check.txt,1,slew_check.log) || status=$$?; \
+	  grep -h 'B0 SLEW CHECK\|over 0.75\|Error' $(abspath $(B0_WORK))/slew_check.log || true; exit $$status
+
 # Base layers of B0 against A0
 $(B0)/base_layer_xor.log: $(B0_FINAL_GDS) $(FINAL_GDS) checks/base_layer_xor.py
 	$(BASE_LAYER_XOR) $(FINAL_GDS) $(B0_FINAL_GDS) > $@.new 2>&1 || { cat $@.new; exit 1; }
@@ -149,7 +168,7 @@ $(B0)/design.json: design.json $(B0)/patched
 
 # Summary
 $(B0)/b0.rpt: $(B0_SYNTH_NETLIST) $(B0_FINAL_GDS) $(B0)/equiv.log $(B0)/equiv_control_a0.log $(B0)/equiv_control_age.log \
-    $(B0)/base_layer_xor.log $(B0)/b0_spares.rpt $(B0)/timing.txt $(B0)/design.json
+    $(B0)/base_layer_xor.log $(B0)/b0_spares.rpt $(B0)/timing.txt $(B0)/estimate.txt $(B0)/design.json
 	{ echo "Change (a)"; cat $(B0_WORK_REPORTS)/b0_spares.rpt; \
 	  echo "Change (b)"; cat $(B0_WORK_REPORTS)/b0_status_spares.rpt; \
 	  echo "ECO route"; sed '/^changed nets:/,$$d' $(B0_WORK_REPORTS)/eco_route.rpt; \
@@ -158,5 +177,5 @@ $(B0)/b0.rpt: $(B0_SYNTH_NETLIST) $(B0_FINAL_GDS) $(B0)/equiv.log $(B0)/equiv_co
 	  grep -o 'Verdict: [A-Z-]*' $(B0)/proofs/eq_control_age/$(EQUIV_LOG) \
 	    | sed 's/^/netlist with change (a) alone against the B0 RTL, which must differ: /'; \
 	  tail -1 $(B0)/base_layer_xor.log | sed 's/^/base layer XOR against A0: /'; \
-	  echo; cat $(B0)/timing.txt; echo; cat $(B0)/b0_spares.rpt; } > $@
+	  echo; cat $(B0)/timing.txt; echo; tail -4 $(B0)/estimate.txt; echo; cat $(B0)/b0_spares.rpt; } > $@
 	cat $@

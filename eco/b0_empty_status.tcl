@@ -819,7 +819,12 @@ if {$changes > 0} {
 # routed ECO nets at the slow corner (0.22 fF/um) with their usual 20% detour. On route-7 a net
 # estimated at 0.736 ns came out at 0.752 ns in sign-off, 2.1% more, so a changed net whose estimated
 # transition passes 0.73 ns (0.75 ns less 2.7%), or whose load breaks its driver's Liberty capacitance
-# limit, stops the change. The spare buffers above aim at 0.70 ns.
+# limit, stops the change. The spare buffers above aim at 0.70 ns. That margin is too thin: on all the
+# changed nets of run b0-3 estimated at 0.4 ns or more, the extracted transition came out up to 6.8%
+# (sign-off's wires) or 10.3% (the B0 build's) above the estimate (build/b0/estimate.txt). A stop at
+# 0.68 ns with buffers aimed at 0.65 ns left four pins over on route-7, because no free spare buffer
+# near them helps further, so this stop stays, and the B0 slew check judges every changed net on its
+# extracted wires instead.
 set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
 estimate_parasitics -placement
 set_max_transition 0.73 [current_design]

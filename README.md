@@ -40,7 +40,7 @@ project's own checks, unless another run is named. Run names are those of [runs/
 | Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 81 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches, with the B0 tests sibling_age and empty_pop |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20 |
-| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets (run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps; see runs) |
+| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass in sign-off, 0 antenna nets; worst changed net 0.7368 ns in sign-off and 0.7609 ns on the B0 build's extraction, so the B0 slew check fails (open); run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
 | Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, fed at both ends of every met5 strap | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, the same feed |
 | DRC, LVS | clean | pass (KLayout deck), LVS pass | pass, LVS pass; [frozen] holds base layers, placement, clock tree, ports and pins |
 | Equivalence | final netlist equal to the RTL | pass | B0 netlist proved equal to the RTL with both patches; A0 and change (a) alone proved different |
@@ -51,9 +51,10 @@ project's own checks, unless another run is named. Run names are those of [runs/
 
 Neither revision is signed off, and release 1.0 is not declared. The whole sign-off passes every check on
 both revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and
-b0-3). `signoff run --release` allows nothing open and was not run. The own spare check fails on A0 (the
-share), and the other own checks pass (floorplan, scan shift, four-state reset on both revisions; clock
-report in `build/flow`).
+b0-3). `signoff run --release` allows nothing open and was not run. Two own checks fail: the spare check
+on A0 (the share) and the B0 slew check (one changed net over 0.75 ns on the B0 build's extraction). The
+other own checks pass (floorplan, scan shift, four-state reset on both revisions; clock report in
+`build/flow`).
 
 What is open stands in `signoff/pending`:
 
@@ -69,16 +70,25 @@ What is open stands in `signoff/pending`:
   without proving the optimum), against the 99 that the placement sets down.
 * The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
   edges, two at the group map's west face and one in the band beside the status register. No edge is over
-  its physical tracks, and detailed routing ends with 0 violations.
+  its physical tracks, and detailed routing ends with 0 violations. The map's pin face stands 2.18 um into
+  the router's 6.9 um cell; put 0.8 um into it, the face came clear, but the line of the tag table's
+  location bits across the north pocket then overflowed by 18 to 59 tracks (runs r9-a to r9-d).
+* B0's changed net `b0_slot_free_idle` has 0.7609 ns of transition on the B0 build's extracted wires
+  against the limit of 0.75 ns, so the B0 slew check (`make b0-slew-check`) fails. Sign-off's own
+  parasitics put it at 0.7368 ns, and its slew check passes. Change (b) stops at 0.73 ns on its wire
+  estimate, and on b0-3's 40 changed nets estimated at 0.4 ns or more the extracted transition came out up
+  to 6.8% (sign-off) or 10.3% (B0 build) above the estimate (`build/b0/estimate.txt`). A stop at 0.68 ns
+  failed on route-7 for want of free spare buffers along the change's path (record b0-3 in
+  [runs/runs.rst](runs/runs.rst)).
 
 route-7 replaced route-5 (56 tracks of overflow, 107 groups at 3.88% with a repair buffer 170.3 um from a
 group). Its placement lifts the group map one met5 strap pitch and spreads the cells (density 0.45 with one
 site of padding), and its spare groups cover every row. B0's ECO scripts failed on such layouts until
 they could put a spare buffer in front of a long changed net and the heap cluster stood at the registers
-that the tie-break reads (runs r6-a to r7-f in [runs/runs.rst](runs/runs.rst)). Weaknesses found on the
-way and not closed: the estimate of change (b) read 2.1% under sign-off's extraction on one net, so its
-margin of 2.7% rests on that one observation; and change (b) still shares groups with change (a) around
-the compare, so its gates drive up to 94 um on single-strength spares.
+that the tie-break reads (runs r6-a to r7-f in [runs/runs.rst](runs/runs.rst)). A weakness found on the
+way and not closed: change (b) still shares groups with change (a) around the compare, so its gates drive
+up to 94 um on single-strength spares. The margin of change (b)'s estimate, earlier listed as resting on
+one net, is now measured on every changed net and is the open B0 slew item above.
 
 The RTL is frozen at commit `9f74df0`, the last one that changed `rtl/` (see the specification's RTL freeze
 section). B0's changes are patches in `eco/` that the build applies to a copy.
@@ -98,7 +108,8 @@ fresh clone with an empty HOME, beside other runs).
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
 runs the whole sign-off on each revision (25 to 35 minutes each, most of it DRC) and then the own checks
-(`make own-checks`: floorplan, spare, scan shift and four-state reset checks, the last on both revisions). Single stages are
+(`make own-checks`: floorplan, spare, scan shift and four-state reset checks, the last on both revisions,
+and the B0 slew check). Single stages are
 `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
 `b0` and `views` (the hand-off views of both revisions). Other targets: `b0-rtl-sim` (the testbench on the
 B0 RTL), `mutant-proof`, `xor-selftest`, `least-cover DEF=...`, `trial-route` (global route of the placed
