@@ -553,7 +553,7 @@ Open items
   all its pins lie, stands 2.18 um into the router's 6.9 um cell, which leaves that cell few horizontal
   tracks to the pins. Moved 2.98 um west, so that the map takes 0.8 um of the cell, the face came clear
   (run r9-b), but the vertical edges along a line across the north pocket, where the tag table's 1,080
-  location bits run, then overflowed by 18 to 59 tracks, so route-7's placement stays (runs r9-a to r9-d).
+  location bits run, then overflowed by 18 to 64 tracks, so route-7's placement stays (runs r9-a to r9-f).
 * The channels have no rows during global placement, where the plan named soft blockages, because of the
   global placer's fault with fences. The detailed placer sets a few cells on the channel rows' ends once
   they are back, which the floorplan check reports.

@@ -72,7 +72,7 @@ What is open stands in `signoff/pending`:
   edges, two at the group map's west face and one in the band beside the status register. No edge is over
   its physical tracks, and detailed routing ends with 0 violations. The map's pin face stands 2.18 um into
   the router's 6.9 um cell; put 0.8 um into it, the face came clear, but the line of the tag table's
-  location bits across the north pocket then overflowed by 18 to 59 tracks (runs r9-a to r9-d).
+  location bits across the north pocket then overflowed by 18 to 64 tracks (runs r9-a to r9-f).
 * B0's changed net `b0_slot_free_idle` has 0.7609 ns of transition on the B0 build's extracted wires
   against the limit of 0.75 ns, so the B0 slew check (`make b0-slew-check`) fails. Sign-off's own
   parasitics put it at 0.7368 ns, and its slew check passes. Change (b) stops at 0.73 ns on its wire
