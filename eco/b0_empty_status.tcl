@@ -640,11 +640,14 @@ gate read_data_9 inv A read_data_9_n
 
 # Spare choice
 # Gates are placed from the readers back, each on the free spare of its kind in the flop's groups
-# nearest to the mean of its readers and of its sources' taps. Where no NOR2 is left, an AOI21 with
-# both AND inputs on one net does its work.
-# The write strobe (buf_8) and write data bit 9 (buf_6) already run across the region, so their taps
-# don't pull gates toward them. The clear decode then stays beside the flop and the read mux, and
-# the single-strength buffer of status_read_n between them keeps a short net.
+# nearest to the mean of its readers. Where no NOR2 is left, an AOI21 with both AND inputs on one net
+# does its work. Every spare gate is single-strength, so each one stands by what it drives, and the
+# long wires are left to the layout's own drivers of the registers' nets, which the spare buffers
+# below take over where they break the margins. Placed at the mean of its readers and its sources'
+# taps, as in run b0-3, the idle term's NOR2 drove 0.7609 ns on extracted wires, over the 0.75 ns
+# limit (record b0-3 in runs/runs.rst). A gate without placed readers would go to the mean of its
+# sources' taps; the write strobe (buf_8) and write data bit 9 (buf_6) already run across the region,
+# so their taps never pull gates toward them.
 set strong_sources {write_strobe_n write_data_9}
 set readers [dict create next_empty_pop_seen [list $flop_place] read_data_9 [list [center $response]]]
 set chosen [dict create]
@@ -652,9 +655,11 @@ set used_groups [list $flop_group]
 foreach gate [lreverse $patch] {
   set pins [lassign $gate output kind]
   set points [expr {[dict exists $readers $output] ? [dict get $readers $output] : {}}]
-  foreach {pin signal} $pins {
-    if {[dict exists $signal_place $signal] && $signal ni $strong_sources} {
-      lappend points [dict get $signal_place $signal]
+  if {[llength $points] == 0} {
+    foreach {pin signal} $pins {
+      if {[dict exists $signal_place $signal] && $signal ni $strong_sources} {
+        lappend points [dict get $signal_place $signal]
+      }
     }
   }
   set target [mean_point $points]
@@ -819,12 +824,12 @@ if {$changes > 0} {
 # routed ECO nets at the slow corner (0.22 fF/um) with their usual 20% detour. On route-7 a net
 # estimated at 0.736 ns came out at 0.752 ns in sign-off, 2.1% more, so a changed net whose estimated
 # transition passes 0.73 ns (0.75 ns less 2.7%), or whose load breaks its driver's Liberty capacitance
-# limit, stops the change. The spare buffers above aim at 0.70 ns. That margin is too thin: on all the
-# changed nets of run b0-3 estimated at 0.4 ns or more, the extracted transition came out up to 6.8%
-# (sign-off's wires) or 10.3% (the B0 build's) above the estimate (build/b0/estimate.txt). A stop at
-# 0.68 ns with buffers aimed at 0.65 ns left four pins over on route-7, because no free spare buffer
-# near them helps further, so this stop stays, and the B0 slew check judges every changed net on its
-# extracted wires instead.
+# limit, stops the change. The spare buffers above aim at 0.70 ns. That margin alone is too thin: on
+# the changed nets of run b0-3 estimated at 0.4 ns or more, the extracted transition came out up to
+# 6.8% (sign-off's wires) or 10.3% (the B0 build's) above the estimate (build/b0/estimate.txt). The B0
+# slew check therefore judges every changed net on its extracted wires, and the gates stand by their
+# readers (above), which left this change's gates driving 0.52 ns at most on the estimate, and its
+# spare buffers 0.61 ns (run b0-4).
 set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
 estimate_parasitics -placement
 set_max_transition 0.73 [current_design]
