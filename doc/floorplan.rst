@@ -560,5 +560,6 @@ Open items
 * The group map's top edge and its pin face are off the 6.9 um grid (see the overflow above).
 * The spare groups are 3.45% of instances (run route-7) against about 2%. They cover samples of every
   row, since the edge strips, the channels and the north and south strips each need groups of their own,
-  and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic lies
-  between 60 and 77 groups (run route-7), not proven.
+  and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic, with
+  16 groups within 75 um of the compare, needs 74 or 75 groups on a 20 um grid of group sites (run
+  route-7, the lower bound proved), so the share cannot come under 2.60% on that grid.

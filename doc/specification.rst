@@ -344,18 +344,19 @@ request is still high then although it has just been served. The event sets the 
 clears it, with the set winning over a clear in the same cycle, as for the other sticky bits. The flop is
 on the core reset.
 
-Change (b) takes 14 spare gates, one spare flop and 8 spare buffers (run b0-3). The event is formed
+Change (b) takes 14 spare gates, one spare flop and 6 spare buffers (run b0-4). The event is formed
 beside the heap and scanner registers that it reads, and the flop stands there too, because the status
 register is about 300 um away and no single-strength spare drives that far within the 0.75 ns slew
-limit. The clear comes from the STATUS write decode, and read-data bit 9 is selected by a spare
+limit. Each spare gate stands by the gates that it drives, so that the long wires stay on the layout's
+own drivers of the registers' nets. The clear comes from the STATUS write decode, and read-data bit 9 is selected by a spare
 multiplexer in front of the APB response register, driven through a pair of inverters. Change (a) takes 48
-gates and 10 spare buffers from 16 of the 19 groups at the compare and leaves the compare 4.373 ns of
+gates and 10 spare buffers from 16 of the 19 groups at the compare and leaves the compare 4.280 ns of
 setup slack at ss. In both changes a changed net that would break the slew or load margin on the
 estimate gets a free spare buf_4, or a spare MUX2 with its select tied low, in front of the pins that the
 change added (``eco/spare_buffers.tcl``). The B0 build then reports every changed net's transition and
 load on its estimate and on the routed B0's extracted wires (``eco/b0_estimate_report.tcl``), and the B0
-slew check fails when a changed net passes 0.75 ns there. On b0-3 one net, ``b0_slot_free_idle``, does
-(0.7609 ns; 0.7368 ns on sign-off's parasitics), which is listed open.
+slew check fails when a changed net passes 0.75 ns there. It failed on b0-3, whose idle term read
+0.7609 ns, and passes on b0-4, whose worst changed net reads 0.6617 ns.
 
 Verification
 ------------

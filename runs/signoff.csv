@@ -26,8 +26,8 @@ fold_engine_b0,exceptions,12
 fold_engine_b0,hold_slack_ns,0.119803
 fold_engine_b0,max_delays_ns,63.333
 fold_engine_b0,period_ns,13.333
-fold_engine_b0,power_mw,88.9429
-fold_engine_b0,setup_slack_ns,0.545531
+fold_engine_b0,power_mw,88.9434
+fold_engine_b0,setup_slack_ns,0.546073
 fold_engine_b0,synth_cells,13209
 fold_engine_b0,timed_endpoints,35134
-fold_engine_b0,wire_length_um,3.05485e+06
+fold_engine_b0,wire_length_um,3.05451e+06

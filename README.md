@@ -14,18 +14,18 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 ## Targets and results
 
-A0 figures come from run route-7 and B0 figures from run b0-3, built from A0 by the ECO scripts; both
-were built from commit `14ec0bd`, and a clean rebuild of that commit gives the same final netlists
-and DEF. They are read from the sign-off command's whole run on each revision (`runs/signoff.csv`) and the
+A0 figures come from run route-7, built from commit `14ec0bd`; a clean rebuild of that commit gives the
+same final netlist and DEF, and later commits leave A0's flow as it was. B0 figures come from run b0-4,
+built from route-7 by the ECO scripts of commit `9e8f239`. They are read from the sign-off command's whole run on each revision (`runs/signoff.csv`) and the
 project's own checks, unless another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | A0 (route-7) | B0 (b0-3) |
+| Target | Specification | A0 (route-7) | B0 (b0-4) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, the die-area goal is open | not signed off: SIGNOFF OPEN, 29 checks pass, the die-area goal is open |
 | Setup, func, WNS at ss / tt / ff | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 / +3.004 / +3.986 ns, TNS 0 | +0.546 / +3.004 / +3.986 ns, TNS 0 |
 | Setup, shift and capture | 50 ns | +20.295 ns or more, TNS 0 | +20.295 ns or more, TNS 0 |
-| Hold, every mode | met at ff | +0.120 ns at ff, +0.251 at tt, +0.515 at ss | +0.120 ns at ff, +0.252 at tt, +0.515 at ss |
-| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.332 ns (clock report); the trial of change (a) on route-7 leaves 4.318 ns (`make b0-trial`) | 4.373 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
+| Hold, every mode | met at ff | +0.120 ns at ff, +0.251 at tt, +0.515 at ss | +0.120 ns at ff, +0.252 at tt, +0.595 at ss |
+| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.332 ns (clock report); the trial of change (a) on route-7 leaves 4.318 ns (`make b0-trial`) | 4.280 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlists | 259.90 on the RTL and on the final netlist (gate simulation, 24 of 24 runs pass) | 259.90 on the B0 RTL and on the B0 final netlist (gate simulation, 24 of 24 runs pass) |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles |
 | Outstanding reads | 24 to 40 | 40 | 40 |
@@ -37,10 +37,10 @@ project's own checks, unless another run is named. Run names are those of [runs/
 | Clock tree | skew, memory clock pins balanced | register spread 0.479 ns, insertion 3.39 ns mean at ss; memory clock pins within 0.294 ns of the registers' mean; port register skew 0.312 ns (limit 0.5) | clock nets unchanged |
 | Scan | eight chains within 5% | 575/575/574 x 6 flops; shift simulation of the final netlist passes | chains unchanged |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | four-state simulation passes on the final netlist (`make b0-reset-sim`) |
-| Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 81 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
+| Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 79 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches, with the B0 tests sibling_age and empty_pop |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20 |
-| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass in sign-off, 0 antenna nets; worst changed net 0.7368 ns in sign-off and 0.7609 ns on the B0 build's extraction, so the B0 slew check fails (open); run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
+| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets; worst changed net 0.6555 ns on sign-off's parasitics and 0.6617 ns on the B0 build's extraction, B0 slew check passes; b0-3 had 0.7609 ns on the build's extraction and failed that check, run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
 | Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, fed at both ends of every met5 strap | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, the same feed |
 | DRC, LVS | clean | pass (KLayout deck), LVS pass | pass, LVS pass; [frozen] holds base layers, placement, clock tree, ports and pins |
 | Equivalence | final netlist equal to the RTL | pass | B0 netlist proved equal to the RTL with both patches; A0 and change (a) alone proved different |
@@ -51,10 +51,9 @@ project's own checks, unless another run is named. Run names are those of [runs/
 
 Neither revision is signed off, and release 1.0 is not declared. The whole sign-off passes every check on
 both revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and
-b0-3). `signoff run --release` allows nothing open and was not run. Two own checks fail: the spare check
-on A0 (the share) and the B0 slew check (one changed net over 0.75 ns on the B0 build's extraction). The
-other own checks pass (floorplan, scan shift, four-state reset on both revisions; clock report in
-`build/flow`).
+b0-4). `signoff run --release` allows nothing open and was not run. The own spare check fails on A0 (the
+share), and the other own checks pass (floorplan, scan shift, four-state reset on both revisions, the B0
+slew check; clock report in `build/flow`).
 
 What is open stands in `signoff/pending`:
 
@@ -65,30 +64,28 @@ What is open stands in `signoff/pending`:
 * The spare groups are 3.45% of instances against about 2%. Every logic cell lies within 150 um of a
   complete group, because the groups cover samples of every row, so that the buffers that the clock tree
   and repair add later are reached too, and 19 groups stand at the heap compare for B0's tie-break. The
-  least cover of route-7's logic at 150 um that keeps 16 groups within 75 um of the compare lies between
-  60 and 77 groups, 2.2% to 2.7% (`make least-cover` with `--cluster 16`, stopped at its 1,500 s limit
-  without proving the optimum), against the 99 that the placement sets down.
+  least cover of route-7's logic at 150 um that keeps 16 groups within 75 um of the compare needs 74 or 75
+  groups on a 20 um grid of group sites (the solver's proven bound and its best cover after 3,600 s on 8
+  threads, `make least-cover` with `--cluster 16`), so no set of groups on that grid reaches 2.5% (71
+  groups); the least there is 2.60%, against the 99 groups that the placement sets down.
 * The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
   edges, two at the group map's west face and one in the band beside the status register. No edge is over
   its physical tracks, and detailed routing ends with 0 violations. The map's pin face stands 2.18 um into
   the router's 6.9 um cell; put 0.8 um into it, the face came clear, but the line of the tag table's
   location bits across the north pocket then overflowed by 18 to 64 tracks (runs r9-a to r9-f).
-* B0's changed net `b0_slot_free_idle` has 0.7609 ns of transition on the B0 build's extracted wires
-  against the limit of 0.75 ns, so the B0 slew check (`make b0-slew-check`) fails. Sign-off's own
-  parasitics put it at 0.7368 ns, and its slew check passes. Change (b) stops at 0.73 ns on its wire
-  estimate, and on b0-3's 40 changed nets estimated at 0.4 ns or more the extracted transition came out up
-  to 6.8% (sign-off) or 10.3% (B0 build) above the estimate (`build/b0/estimate.txt`). A stop at 0.68 ns
-  failed on route-7 for want of free spare buffers along the change's path (record b0-3 in
-  [runs/runs.rst](runs/runs.rst)).
 
 route-7 replaced route-5 (56 tracks of overflow, 107 groups at 3.88% with a repair buffer 170.3 um from a
 group). Its placement lifts the group map one met5 strap pitch and spreads the cells (density 0.45 with one
 site of padding), and its spare groups cover every row. B0's ECO scripts failed on such layouts until
 they could put a spare buffer in front of a long changed net and the heap cluster stood at the registers
-that the tie-break reads (runs r6-a to r7-f in [runs/runs.rst](runs/runs.rst)). A weakness found on the
-way and not closed: change (b) still shares groups with change (a) around the compare, so its gates drive
-up to 94 um on single-strength spares. The margin of change (b)'s estimate, earlier listed as resting on
-one net, is now measured on every changed net and is the open B0 slew item above.
+that the tie-break reads (runs r6-a to r7-f in [runs/runs.rst](runs/runs.rst)). b0-4 replaced b0-3, whose
+idle term, driven by a spare NOR2 across 80 um, read 0.7609 ns on the B0 build's extracted wires (0.7368 ns
+in sign-off) and failed the B0 slew check: change (b)'s gates now stand by the gates that they drive, and
+the B0 build reports every changed net on its estimate and its extraction (`build/b0/estimate.txt`). On
+b0-3's changed nets estimated at 0.4 ns or more the extraction read up to 10.3% above the estimate, so
+change (b)'s own stop at 0.73 ns on the estimate is not a margin by itself; the B0 slew check on the
+extracted wires is. A weakness found on the way and not closed: change (b) still takes 12 of its 21 cells
+from five groups that change (a) also uses around the compare.
 
 The RTL is frozen at commit `9f74df0`, the last one that changed `rtl/` (see the specification's RTL freeze
 section). B0's changes are patches in `eco/` that the build applies to a copy.
