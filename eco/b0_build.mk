@@ -99,9 +99,8 @@ $(B0)/timing.txt: $(B0_FINAL_DEF) eco/b0_trial_timing.tcl $(CONSTRAINTS)
 	  REPLACED_NET=$$(cat $(abspath $(B0_WORK_REPORTS))/replaced_net) \
 	  $(PNR_BATCH) $(abspath eco/b0_trial_timing.tcl) > timing.log 2>&1 || { tail -20 timing.log; exit 1; }
 
-# Estimate against extraction on every changed net, from the SPEF of the timing step. The report
-# counts the changed nets over the slew limit; the B0 slew check (an own check) fails on any.
-# $(1) report, $(2) gate (0 or 1), $(3) log
+# Changed nets on estimate and extraction, from the timing step's SPEF
+# $(1) report, $(2) fail on a net over the slew limit (0 or 1), $(3) log
 define b0_estimate
 	cd $(B0_WORK) && B0_LIBS="$(SLOW_CORNER_LIBS)" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$(abspath $(B0_FINAL_DEF)) \
 	  FUNC_SDC=$(abspath constraints/fold_engine_func.sdc) TIMING_SPEF=$(abspath $(B0_WORK))/b0_slow.spef \

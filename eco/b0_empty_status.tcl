@@ -641,13 +641,10 @@ gate read_data_9 inv A read_data_9_n
 # Spare choice
 # Gates are placed from the readers back, each on the free spare of its kind in the flop's groups
 # nearest to the mean of its readers. Where no NOR2 is left, an AOI21 with both AND inputs on one net
-# does its work. Every spare gate is single-strength, so each one stands by what it drives, and the
-# long wires are left to the layout's own drivers of the registers' nets, which the spare buffers
-# below take over where they break the margins. Placed at the mean of its readers and its sources'
-# taps, as in run b0-3, the idle term's NOR2 drove 0.7609 ns on extracted wires, over the 0.75 ns
-# limit (record b0-3 in runs/runs.rst). A gate without placed readers would go to the mean of its
-# sources' taps; the write strobe (buf_8) and write data bit 9 (buf_6) already run across the region,
-# so their taps never pull gates toward them.
+# does its work. Spare gates are single-strength, so we keep their wires short and leave the long
+# ones to the layout's drivers of the registers' nets: placed between readers and sources (run b0-3),
+# a NOR2 drove 80 um at 0.76 ns. A gate without placed readers goes to its sources' taps, apart from
+# the write strobe (buf_8) and write data bit 9 (buf_6), which already run across the region.
 set strong_sources {write_strobe_n write_data_9}
 set readers [dict create next_empty_pop_seen [list $flop_place] read_data_9 [list [center $response]]]
 set chosen [dict create]
@@ -820,16 +817,10 @@ if {$changes > 0} {
 
 
 # Load of the changed nets
-# Wires are estimated along Steiner trees at 0.26 fF/um, which is the extracted capacitance of
-# routed ECO nets at the slow corner (0.22 fF/um) with their usual 20% detour. On route-7 a net
-# estimated at 0.736 ns came out at 0.752 ns in sign-off, 2.1% more, so a changed net whose estimated
-# transition passes 0.73 ns (0.75 ns less 2.7%), or whose load breaks its driver's Liberty capacitance
-# limit, stops the change. The spare buffers above aim at 0.70 ns. That margin alone is too thin: on
-# the changed nets of run b0-3 estimated at 0.4 ns or more, the extracted transition came out up to
-# 6.8% (sign-off's wires) or 10.3% (the B0 build's) above the estimate (build/b0/estimate.txt). The B0
-# slew check therefore judges every changed net on its extracted wires, and the gates stand by their
-# readers (above), which left this change's gates driving 0.52 ns at most on the estimate, and its
-# spare buffers 0.61 ns (run b0-4).
+# Wires are estimated along Steiner trees at 0.26 fF/um, the extracted 0.22 fF/um of routed ECO nets
+# at the slow corner with a 20% detour. A changed net stops the change above 0.73 ns or its driver's
+# Liberty capacitance limit, and the spare buffers aim at 0.70 ns. On b0-3 the extraction read up to
+# 10% above this estimate, so the B0 slew check judges the routed nets again.
 set_wire_rc -signal -resistance 0.00016 -capacitance 0.00026
 estimate_parasitics -placement
 set_max_transition 0.73 [current_design]

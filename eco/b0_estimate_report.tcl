@@ -1,17 +1,4 @@
-# Estimate against extraction on the nets that B0 changed, at the slow corner
-#
-# Both ECO scripts judge a changed net on a Steiner estimate of its wires (estimate_parasitics
-# -placement at 0.16 ohm/um and 0.26 fF/um), and change (b) stops at 0.73 ns of estimated transition
-# for the 0.75 ns limit. This report puts each changed net's estimated worst pin transition and load
-# beside the values on the routed B0's extracted wires (the SPEF of the B0 timing step, the kit's
-# max rules), so that the margin rests on every changed net and not on one.
-#
-# A net enters the ratio when its extracted transition is at least MIN_SLEW (0.30 ns), since the
-# ratio of two small transitions says little about the margin at the limit. The report fails when a
-# named net is missing, a value can't be read or no net reaches MIN_SLEW. It counts the changed nets
-# whose extracted transition passes the limit of 0.75 ns (SLEW_LIMIT), and with SLEW_GATE=1 it fails
-# on any: that is the B0 slew check. These extracted wires read up to 3% slower than sign-off's on
-# the same nets (run b0-3), so the check is stricter than sign-off's slew check.
+# B0's changed nets on the ECO estimate and on extracted wires, at the slow corner
 
 foreach lib $::env(B0_LIBS) {
   read_liberty $lib
@@ -24,6 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Ratios of small transitions say little about the margin at the limit, so only nets at 0.30 ns
+# or more enter the ratio.
 set min_slew 0.30
 if {[info exists ::env(MIN_SLEW)]} {
   set min_slew $::env(MIN_SLEW)
@@ -33,7 +22,7 @@ if {[info exists ::env(SLEW_LIMIT)]} {
   set slew_limit $::env(SLEW_LIMIT)
 }
 
-# Changed nets, one name a line, with the change each belongs to
+# Changed nets of each change
 set nets {}
 foreach {change file} [list a $::env(CHANGED_NETS_AGE) b $::env(CHANGED_NETS_STATUS)] {
   set stream [open $file]
@@ -53,7 +42,7 @@ if {[llength $nets] == 0} {
   utl::error ECO 91 "no changed nets named"
 }
 
-# Worst transition over the net's pins and its total load
+# Worst pin transition and load
 proc net_values {name} {
   set slew 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
