@@ -16,8 +16,8 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 A0 figures come from run route-7, built from commit `14ec0bd`; a clean rebuild of that commit gives the
 same final netlist and DEF, and later commits leave A0's flow as it was. B0 figures come from run b0-4,
-built from route-7 by the ECO scripts of commit `9e8f239`. They are read from the sign-off command's whole run on each revision (`runs/signoff.csv`) and the
-project's own checks, unless another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
+built from route-7 by the ECO scripts of commit `9e8f239`. They are read from the sign-off command's
+whole run on each revision (`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | A0 (route-7) | B0 (b0-4) |
 |---|---|---|---|
@@ -106,8 +106,7 @@ fresh clone with an empty HOME, beside other runs).
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
 runs the whole sign-off on each revision (25 to 35 minutes each, most of it DRC) and then the own checks
 (`make own-checks`: floorplan, spare, scan shift and four-state reset checks, the last on both revisions,
-and the B0 slew check). Single stages are
-`make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
+and the B0 slew check). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
 `b0` and `views` (the hand-off views of both revisions). Other targets: `b0-rtl-sim` (the testbench on the
 B0 RTL), `mutant-proof`, `xor-selftest`, `least-cover DEF=...`, `trial-route` (global route of the placed
 design, with `FOLD_FLOORPLAN=grid` for the 45% outline trials) and `b0-trial`.
