@@ -204,7 +204,9 @@ in the floorplan description) and not adopted, so the block keeps the rows floor
      - Two rows of turned banks leave 211 um of a row for strips, two channels and halos, against 220 um.
      - medium
      - Three rows of macros; the grid's gaps come from its shares of each row.
-     - Floorplan description, Packing into the 45% outline
+     - Floorplan description, Packing into the 45% outline: without edge strips the north row fits with
+       11 um to spare, but its three channels would carry about 980 nets on about 375 tracks (counted,
+       not built)
    * - O5
      - Fed only at the strap ends, 88.4 mW over 2,275 um met5 straps drops 20 mV with 14 pairs and 35 mV
        with 8, against 48 mV.

@@ -414,12 +414,37 @@ Packing into the 45% outline
 
 The floorplan above is bound by its macros at 17.5% utilization. The 45% outline of the frozen netlist is a
 2,274.8 by 1,516.6 um core (specification, RTL freeze), which the outline script gives with
-``-layout grid -placed_area 295782`` as a die of 2,295.40 by 1,539.52 um (3,533,802 um2, 1.49:1). Only one
-packing of the nine macros fits it: three rows of three, none turned, with 226 um of the width and 268 um of
-the height left for rows. Two rows of turned banks leave 211 um of a row for two data-face channels, strips
-and halos, and five turned banks side by side leave 18 um gaps, which no data face can use.
+``-layout grid -placed_area 295782`` as a die of 2,295.40 by 1,539.52 um (3,533,802 um2, 1.49:1). We
+looked at three packings of the nine macros for it:
 
-``make FOLD_FLOORPLAN=grid trial-route`` builds this packing in its own build folder and routes it globally
+.. list-table::
+   :header-rows: 1
+
+   * - Packing
+     - Room left for rows and channels
+     - Outcome
+   * - Three rows of three, none turned
+     - 226 um of the width and 268 um of the height
+     - placed and routed globally in sixteen variants (below), none near zero overflow
+   * - Two rows of turned banks, the staging banks in the south row, the other five macros in the north row
+     - north row: 11 um after two pair channels, the group map's channel and the halos, so no edge strips;
+       height: a band of 65 um after a 20 um south strip, a 25 um north strip and the halos
+     - counted, not built: the cut through the north row is over by more than two to one
+   * - Five turned banks side by side
+     - gaps of 18 um
+     - no data face can use them
+
+With two rows of turned banks, the north row is crossed only in its three 40 um channels, because the
+macros block met1 to met4 and met5 runs east-west. That gives about 375 met2 and met4 tracks after the
+met4 straps. The north pins bring about 470 nets past their interface registers (bitmap 179, map records
+98, APB 82, read descriptors 72, candidates 34, test 8), and the north memories have about 510 nets to
+their units and the self-test (bitmap banks 214, heap banks 178, group map 116), counted by
+``unit_nets.py``. Bitmap, issuer and heap, about half of the logic, would have to sit north of the cut to
+keep those nets off it, but the north strip and the channels hold only about 63,000 um2 of cells at 45%.
+So most of about 980 nets cross 375 tracks. Even half of them would be 1.3 nets a track, twice the load
+of the grid's middle row, which already overflowed. We did not build this packing.
+
+``make FOLD_FLOORPLAN=grid trial-route`` builds the three-row packing in its own build folder and routes it globally
 after placement. ``flow/scripts/grid_plan.tcl`` holds the plan that the pin, macro and power-grid scripts
 (``io_pins_grid.tcl``, ``macro_placement_grid.tcl``, ``pdn_grid.tcl``) and the macro orientations share,
 and every object is found by query.

@@ -57,10 +57,12 @@ slew check; clock report in `build/flow`).
 
 What is open stands in `signoff/pending`:
 
-* The die is 4,579,200 um2 against at most 3,540,000 um2, the 45% outline of the frozen netlist. The only
-  packing of the nine macros into that outline, three rows of three, was placed and routed globally in
-  sixteen variants (runs grid-1 to grid-7, floorplan description). None came near the zero overflow that
-  detailed routing needs, so both revisions keep the two-row floorplan.
+* The die is 4,579,200 um2 against at most 3,540,000 um2, the 45% outline of the frozen netlist. Three
+  rows of three macros in that outline were placed and routed globally in sixteen variants (runs grid-1
+  to grid-7, floorplan description), and none came near the zero overflow that detailed routing needs.
+  Two rows of turned banks fit only without edge strips, and the count of the nets across their north
+  row came to about 980 on about 375 tracks, so that packing was not built. Both revisions keep the
+  two-row floorplan, the smallest die that closed.
 * The spare groups are 3.45% of instances against about 2%. Every logic cell lies within 150 um of a
   complete group, because the groups cover samples of every row, so that the buffers that the clock tree
   and repair add later are reached too, and 19 groups stand at the heap compare for B0's tie-break. The
