@@ -567,8 +567,9 @@ block keeps the rows floorplan, and the die-area goal stays open.
 Open items
 ----------
 
-* The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The packing into the 45% outline
-  (above) did not route, so this floorplan stays.
+* The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The three-row packing in the 45%
+  outline (above) did not route, and the two-row packing of turned banks failed its count, so this
+  floorplan stays.
 * The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
   edges (run route-7): two at the group map's west face, where the wires of its pins enter the halo, and
   one in the band beside the status register. No edge exceeds its physical tracks, and detailed routing
@@ -587,4 +588,5 @@ Open items
   row, since the edge strips, the channels and the north and south strips each need groups of their own,
   and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic, with
   16 groups within 75 um of the compare, needs 74 or 75 groups on a 20 um grid of group sites (run
-  route-7, the lower bound proved), so the share cannot come under 2.60% on that grid.
+  route-7, the lower bound proved), so the share cannot come under 2.60% on that grid. Without the 16
+  groups at the compare the least cover is 58 to 61 groups (2.16%).

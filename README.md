@@ -69,7 +69,9 @@ What is open stands in `signoff/pending`:
   least cover of route-7's logic at 150 um that keeps 16 groups within 75 um of the compare needs 74 or 75
   groups on a 20 um grid of group sites (the solver's proven bound and its best cover after 3,600 s on 8
   threads, `make least-cover` with `--cluster 16`), so no set of groups on that grid reaches 2.5% (71
-  groups); the least there is 2.60%, against the 99 groups that the placement sets down.
+  groups); the least there is 2.60%, against the 99 groups that the placement sets down. Without the 16
+  groups at the compare the same cells need 58 to 61 groups (2.16%), so that cluster is what keeps the
+  share above the window.
 * The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
   edges, two at the group map's west face and one in the band beside the status register. No edge is over
   its physical tracks, and detailed routing ends with 0 violations. The map's pin face stands 2.18 um into
