@@ -155,12 +155,16 @@ $(B0)/b0_spares.rpt: $(B0_FINAL_DEF) $(FINAL_DEF) checks/spare_check.tcl
 
 # Design description for sign-off: the bench runs the patched copy in B0 mode.
 # Twelve runs are the most that the bench may have, so the B0 tests take the place of the
-# pass-through and group map runs, which sign-off's B0 configuration runs as an extra bench.
-B0_BENCH_TESTS := +test=workload +test=tolerance +test=smallest_victim +test=small_victims +test=heap \
-  +test=invalidation +test=core_reset +test=apb_reset +test=self_test +test=registers +test=sibling_age +test=empty_pop
+# pass-through and group map runs, which sign-off's B0 configuration runs as an extra bench. An
+# extra bench does not count at a release, and two control mutants are caught only by the group
+# map run, so that test also runs after the empty-pop test.
+# Runs are separated by commas.
+B0_BENCH_TESTS := +test=workload, +test=tolerance, +test=smallest_victim, +test=small_victims, +test=heap, \
+  +test=invalidation, +test=core_reset, +test=apb_reset, +test=self_test, +test=registers, +test=sibling_age, \
+  +test=empty_pop +then=group_map +seed=2
 
 B0_DESIGN_EDIT := .files |= map($$dir + "/" + .) | .bench.files |= map($$dir + "/" + .) | .model = $$dir + "/" + .model \
-  | .bench.defines = ["FOLD_REVISION_B0"] | .bench.plusargs = ($$tests | split(" ") | map(select(. != "")))
+  | .bench.defines = ["FOLD_REVISION_B0"] | .bench.plusargs = ($$tests | split(",") | map(gsub("^ +| +$$"; "")) | map(select(. != "")))
 
 $(B0)/design.json: design.json $(B0)/patched
 	jq --arg dir $(B0) --arg tests "$(B0_BENCH_TESTS)" '$(B0_DESIGN_EDIT)' $< > $@
