@@ -16,8 +16,10 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 A0 figures come from run route-7, built from commit `14ec0bd`; a clean rebuild of that commit gives the
 same final netlist and DEF, and later commits leave A0's flow as it was. B0 figures come from run b0-4,
-built from route-7 by the ECO scripts of commit `9e8f239`. They are read from the sign-off command's
-whole run on each revision (`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of [runs/runs.rst](runs/runs.rst).
+built from route-7 by the ECO scripts of commit `9e8f239`; its last whole sign-off ran the B0 bench of
+commit `8e3d02f`. They are read from the sign-off command's whole run on each revision
+(`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | A0 (route-7) | B0 (b0-4) |
 |---|---|---|---|
@@ -39,7 +41,7 @@ whole run on each revision (`runs/signoff.csv`) and the project's own checks, un
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | four-state simulation passes on the final netlist (`make b0-reset-sim`) |
 | Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 79 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches, with the B0 tests sibling_age and empty_pop |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20, also by the design's own bench alone (rel-b0-2) |
 | Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets; worst changed net 0.6555 ns on sign-off's parasitics and 0.6617 ns on the B0 build's extraction, B0 slew check passes; b0-3 had 0.7609 ns on the build's extraction and failed that check, run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
 | Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, fed at both ends of every met5 strap | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, the same feed |
 | DRC, LVS | clean | pass (KLayout deck), LVS pass | pass, LVS pass; [frozen] holds base layers, placement, clock tree, ports and pins |
@@ -49,9 +51,13 @@ whole run on each revision (`runs/signoff.csv`) and the project's own checks, un
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared. The whole sign-off passes every check on
-both revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and
-b0-4). `signoff run --release` allows nothing open and was not run. The own spare check fails on A0 (the
+Release 1.0 hands over A0 (route-7) and B0 (b0-4) as built from commit `8e3d02f`, with the views of
+`make views`, and neither revision is signed off. A target that three well-founded attempts have missed
+stays listed in `signoff/pending` with its figure and cause, and the release goes on from the best routed
+database; each item below has had its attempts. The whole sign-off passes every check on both revisions
+but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and b0-4).
+`signoff run --release`, which admits no pending row and counts only the design's own bench, fails on
+both revisions for that goal alone (runs rel-a0 and rel-b0-2). The own spare check fails on A0 (the
 share), and the other own checks pass (floorplan, scan shift, four-state reset on both revisions, the B0
 slew check; clock report in `build/flow`).
 
