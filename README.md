@@ -109,7 +109,7 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 11 minutes on this machine (7 passed, 0 failed at commit 80ba2ea, on a
+passed and failed steps. It took 12 minutes on this machine (7 passed, 0 failed at commit cf5bde6, on a
 fresh clone with an empty HOME, beside other runs).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
