@@ -169,21 +169,20 @@ $(CTS_DEF): $(BUILD)/flow/cts.odb
 cts: $(BUILD)/flow/cts.odb
 
 # Routing
-# Detailed routing starts only when the last global route leaves congestion on at most 1% of the
-# routing cells. It keeps the flow's four threads, because eight gave no shorter run.
+# Detailed routing starts only when the last global route leaves no gcell edge over capacity. It keeps
+# the flow's four threads, because eight gave no shorter run.
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,tie_padding.tcl after_global_route.tcl macro_pin_buffers.tcl) checks/congestion_check.tcl
 REPORTS := $(FLOW_DIR)/reports/sky130hd/fold_engine/base
-DIE_SIZE = $(shell awk '/^export DIE_AREA/ { print $$6 - $$4, $$7 - $$5 }' $(BUILD)/flow/outline.mk)
 
 $(BUILD)/flow/route.key: FORCE $(BUILD)/flow/cts.odb
 	$(call write_key,$(BUILD)/flow/cts.odb flow/config.mk $(ROUTE_SCRIPTS))
 
 $(BUILD)/flow/detail_route.odb: $(BUILD)/flow/route.key
-	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt $(REPORTS)/global_route_overflow.txt
 	cp $(BUILD)/flow/cts.odb $(RESULTS)/4_cts.odb
 	cp $(BUILD)/flow/cts.sdc $(RESULTS)/4_cts.sdc
 	$(FLOW) do-5_1_grt
-	tclsh checks/congestion_check.tcl $(REPORTS)/congestion_post_macro_pins.rpt $(DIE_SIZE) 1.0
+	tclsh checks/congestion_check.tcl $(REPORTS)/global_route_overflow.txt
 	$(FLOW) do-5_2_route
 	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/flow/detail_route.sdc
 	cp $(RESULTS)/5_2_route.odb $@

@@ -1,27 +1,27 @@
-# Congestion markers of a global route, against a share of the die's routing cells
+# Overflow of the last global route before detailed routing, which must be zero
+#
+#   tclsh checks/congestion_check.tcl global_route_overflow.txt
+#
+# The file holds one line, "overflow_edges N", the gcell edges over the router's adjusted capacity, as the
+# global route hook writes it. A missing file, a line that does not parse or any overflow fails.
 
-lassign $argv report die_width die_height limit_pct
-
-set file [open $report]
-set congested 0
-set cell_area 0.0
-while {[gets $file line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr congested
-  } elseif {$cell_area == 0.0 && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    set cell_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  }
-}
-close $file
-
-if {$congested == 0} {
-  puts "$report: no congestion"
-  exit 0
-}
-set cells [expr {$die_width * $die_height / $cell_area}]
-set share [expr {100.0 * $congested / $cells}]
-puts [format "%s: %d congestion markers on %.0f routing cells (%.2f%%), limit %.2f%%" $report $congested $cells $share $limit_pct]
-if {$share > $limit_pct} {
-  puts "FAULT: global routing leaves too much overflow for detailed routing"
+if {[llength $argv] != 1} {
+  puts "usage: congestion_check.tcl OVERFLOW_FILE"
   exit 1
 }
+set path [lindex $argv 0]
+if {[catch {open $path} file]} {
+  puts "FAULT: no overflow count at $path"
+  exit 1
+}
+set lines [split [string trim [read $file]] "\n"]
+close $file
+if {[llength $lines] != 1 || ![regexp {^overflow_edges ([0-9]+)$} [lindex $lines 0] -> edges]} {
+  puts "FAULT: cannot read the overflow count in $path"
+  exit 1
+}
+if {$edges > 0} {
+  puts "FAULT: the last global route leaves $edges gcell edges over capacity, and detailed routing needs none"
+  exit 1
+}
+puts "$path: no gcell edge over capacity"

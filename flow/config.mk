@@ -69,6 +69,10 @@ export POST_CTS_TCL = $(SCRIPTS)/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing
+# The first route is still taking overflow down when the stock 30 rounds of rip-up and reroute end (47
+# tracks to 20 over its last seven rounds on route-7). With 100 rounds it ends at 9, and the incremental
+# routes after the repairs then clear the rest (run route-8).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # Antenna repair runs once, in the hook, with a margin below the rule's ratio.
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/after_global_route.tcl
