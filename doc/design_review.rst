@@ -71,9 +71,11 @@ names the testbench run (``+test=NAME``) or the flow step that covers the case.
      - high
      - A0 keeps 6 ns of routed setup slack at ss on the compare, at least 16 spare groups lie within 75 um
        of it, and change (a) is tried on the first routed A0.
-     - Routed slack of the compare path, 6.332 ns at ss (clock report, run route-7; 6.310 ns on route-4),
-       and the trial of change (a) on the routed A0, 4.318 ns left with 48 spare gates and 10 spare
-       buffers on route-7 (``make b0-trial``; 5.067 ns in runs b0-trial-1 and b0-trial-2)
+     - Routed slack of the compare path, 6.313 ns at ss (clock report, run route-8; 6.332 ns on route-7,
+       6.310 ns on route-4), and the trial of change (a) on the routed A0, 4.333 ns left with 52 spare gates and
+       6 spare buffers on route-8
+       (``make b0-trial``; 4.318 ns with 48 spare gates and 10 spare buffers on route-7, 5.067 ns in runs
+       b0-trial-1 and b0-trial-2)
    * - R9
      - At 45% and 1.5:1 the south pocket can come out narrower than the group map with its halos.
      - medium

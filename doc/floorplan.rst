@@ -213,7 +213,7 @@ and 1 carried both banks' data faces, and the south strip went to 45 um. The die
 Macro placement
 ---------------
 
-.. list-table:: Macro positions, lower-left corner in um, die coordinates (run route-7)
+.. list-table:: Macro positions, lower-left corner in um, die coordinates (runs route-7 and route-8)
    :header-rows: 1
 
    * - Instance
@@ -348,7 +348,7 @@ Met5 is the top routing layer and carries signals too, so the chip's grid can me
 at the block's west and east edges. The drop analysis therefore feeds each strap at both of its ends
 (``flow/scripts/power_sources.py`` writes the 64 points a rail into ``signoff/power_sources.toml``). With
 that feed, 88.9 mW on the workload and each memory at 3 mW, the static drop is 17.5 mV on VDD (0.97%) and
-17.2 mV on VSS (0.95%) in run route-7, which leaves about 2% of the 3% limit to the chip's grid. Where
+17.2 mV on VSS (0.95%) in runs route-7 and route-8, which leaves about 2% of the 3% limit to the chip's grid. Where
 the group map stands one pitch above the staging row's foot, its ring bars meet the same straps, and the
 power grid script lays one strap set for macros whose feet lie a whole pitch apart.
 
@@ -560,7 +560,10 @@ above it, the heap and APB logic fill gap D beside the heap's control faces, and
 staging banks 0 and 2 run along the south band west of gap C. A larger outline of the same packing leaves
 these spots as they are (grid-7), and every change that let cells come closer to the macro faces made them
 worse (grid-2b, 2c, 3, 6). No trial came near the zero overflow that detailed routing needs, so the
-block keeps the rows floorplan, and the die-area goal stays open.
+block keeps the rows floorplan, and the die-area goal stays open. Once route-8 had shown that the first
+global route needs more rounds, grid-4a's placement (density 0.60, no padding) went through the clock tree
+and global routing with 100 rounds (run grid-8): the first route left 3,290 tracks on 2,912 edges, 3.8% of
+the die above 100%, and 2,058 edges were still over after the last route, so the finding stands.
 
 .. image:: ../runs/grid-4a-congestion.png
 
@@ -570,23 +573,23 @@ Open items
 * The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The three-row packing in the 45%
   outline (above) did not route, and the two-row packing of turned banks failed its count, so this
   floorplan stays.
-* The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
-  edges (run route-7): two at the group map's west face, where the wires of its pins enter the halo, and
-  one in the band beside the status register. No edge exceeds its physical tracks, and detailed routing
-  ends with 0 violations. route-5 left 56 tracks at the map's south-west corner and along its west face;
-  lifting the map by one met5 strap pitch cleared the corner, and a placement density of 0.45 with one
-  site of padding cleared the band and the north pocket (runs r6-a to r6-g). The map's west face, where
-  all its pins lie, stands 2.18 um into the router's 6.9 um cell, which leaves that cell few horizontal
-  tracks to the pins. Moved 2.98 um west, so that the map takes 0.8 um of the cell, the face came clear
-  (run r9-b), but the vertical edges along a line across the north pocket, where the tag table's 1,080
-  location bits run, then overflowed by 18 to 64 tracks, so route-7's placement stays (runs r9-a to r9-f).
+* The last global route before detailed routing left 3 tracks over the router's adjusted capacity on
+  route-7: two at the group map's west face, where the wires of its pins enter the halo, and one in the
+  band beside the status register. The map's west face, where all its pins lie, stands 2.18 um into the
+  router's 6.9 um cell, and moving it onto the grid moved the overflow to the tag table's wiring across the
+  north pocket (runs r9-a to r9-f). The cause was the router's effort, not the floorplan: the first global
+  route stopped after 30 rounds of rip-up and reroute while its overflow was still falling. With 100 rounds
+  the incremental routes after the repairs clear the rest, and route-8's last global route leaves no edge
+  over capacity (runs table, route-8).
 * The channels have no rows during global placement, where the plan named soft blockages, because of the
   global placer's fault with fences. The detailed placer sets a few cells on the channel rows' ends once
   they are back, which the floorplan check reports.
-* The group map's top edge and its pin face are off the 6.9 um grid (see the overflow above).
-* The spare groups are 3.45% of instances (run route-7) against about 2%. They cover samples of every
+* The group map's top edge and its pin face are off the 6.9 um grid (see the overflow above); route-8 routes
+  it without overflow.
+* The spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They cover samples of every
   row, since the edge strips, the channels and the north and south strips each need groups of their own,
   and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic, with
   16 groups within 75 um of the compare, needs 74 or 75 groups on a 20 um grid of group sites (run
   route-7, the lower bound proved), so the share cannot come under 2.60% on that grid. Without the 16
-  groups at the compare the least cover is 58 to 61 groups (2.16%).
+  groups at the compare the least cover is 58 to 61 groups (2.16%). A cover of the placed cells in place
+  of the row samples chose 96 groups (run sp-1).

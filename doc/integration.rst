@@ -38,8 +38,8 @@ Clocks and resets
 ``clk`` is the core clock at 75 MHz (13.333 ns) and ``pclk`` the APB clock at 50 MHz, asynchronous to it.
 In shift both are driven from one tester edge at 20 MHz. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through two-flop synchronizers inside the block, each in its own domain. On the
-route-7 layout the clock tree has a mean insertion delay of 3.39 ns at ss from ``clk`` to the registers,
-the register arrivals spread over 0.479 ns and the memory clock pins lie within 0.294 ns of the registers'
+route-8 layout the clock tree has a mean insertion delay of 3.39 ns at ss from ``clk`` to the registers,
+the register arrivals spread over 0.478 ns and the memory clock pins lie within 0.296 ns of the registers'
 mean (``checks/clock_report.tcl`` on extracted wires). The port budgets below are counted from that mean arrival, so the chip's tree should deliver ``clk``
 to the pin with the latency it gives its other sinks, less the block's own.
 
@@ -78,7 +78,7 @@ block's top routing layer and carries signals, so the chip's grid can meet the s
 west and east edges. The sign-off drop analysis feeds each strap at both of its ends
 (``signoff/power_sources.toml``, 64 points a rail) and counts each memory at 3 mW. With that feed the static
 drop inside the block is 17.5 mV on VDD (0.97%) and 17.2 mV on VSS (0.95%) at 89 mW on the workload, typical
-corner (run route-7). Of the 3% allowed per rail, about 2% is left for the chip's grid up to the strap ends.
+corner (runs route-7 and route-8). Of the 3% allowed per rail, about 2% is left for the chip's grid up to the strap ends.
 
 Timing models
 -------------

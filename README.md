@@ -6,7 +6,7 @@ decoder, checks their CRC-32, and writes them out as 16-unit wordline groups wit
 unit. The buffer manager's 290-bit write-data bus crosses it from west to east in two register stages. It
 is one flat block in sky130hd at 75 MHz with nine SRAM macros.
 
-![Routed A0 layout, run route-7](runs/route-7-small.png)
+![Routed A0 layout, run route-8](runs/route-8-small.png)
 
 Two revisions are built. A0 is the layout of the frozen RTL, and B0 is a metal-only respin of it that
 wires two changes from spare cells: the heap's sibling compare resolves equal valid counts toward the older
@@ -14,20 +14,20 @@ block, and STATUS[9] records a fold request that found the heap empty.
 
 ## Targets and results
 
-A0 figures come from run route-7, built from commit `14ec0bd`; a clean rebuild of that commit gives the
-same final netlist and DEF, and later commits leave A0's flow as it was. B0 figures come from run b0-4,
-built from route-7 by the ECO scripts of commit `9e8f239`; its last whole sign-off ran the B0 bench of
-commit `8e3d02f`. They are read from the sign-off command's whole run on each revision
+A0 figures come from run route-8, built from commit `58e4fae`, whose global route settings are the only
+change to A0's flow since route-7; it starts from route-7's placement and clock tree. B0 figures come from run
+b0-5, built from route-8 by the ECO scripts of commit `9e8f239` and signed off with the B0 bench of commit
+`8e3d02f`. They are read from the sign-off command's whole run on each revision
 (`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | A0 (route-7) | B0 (b0-4) |
+| Target | Specification | A0 (route-8) | B0 (b0-5) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, the die-area goal is open | not signed off: SIGNOFF OPEN, 29 checks pass, the die-area goal is open |
-| Setup, func, WNS at ss / tt / ff | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 / +3.004 / +3.986 ns, TNS 0 | +0.546 / +3.004 / +3.986 ns, TNS 0 |
-| Setup, shift and capture | 50 ns | +20.295 ns or more, TNS 0 | +20.295 ns or more, TNS 0 |
-| Hold, every mode | met at ff | +0.120 ns at ff, +0.251 at tt, +0.515 at ss | +0.120 ns at ff, +0.252 at tt, +0.595 at ss |
-| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.332 ns (clock report); the trial of change (a) on route-7 leaves 4.318 ns (`make b0-trial`) | 4.280 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
+| Setup, func, WNS at ss / tt / ff | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 / +3.003 / +3.975 ns, TNS 0 | +0.546 / +3.002 / +3.974 ns, TNS 0 |
+| Setup, shift and capture | 50 ns | +20.268 ns or more, TNS 0 | +20.268 ns or more, TNS 0 |
+| Hold, every mode | met at ff | +0.121 ns at ff, +0.244 at tt, +0.585 at ss | +0.121 ns at ff, +0.245 at tt, +0.587 at ss |
+| Heap sibling compare | 6 ns of setup slack at ss after routing in A0; B0's tie-break met | 6.313 ns (clock report); the trial of change (a) on route-8 leaves 4.333 ns (`make b0-trial`) | 4.142 ns with the tie-break (slow corner, `build/b0/timing.txt`) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlists | 259.90 on the RTL and on the final netlist (gate simulation, 24 of 24 runs pass) | 259.90 on the B0 RTL and on the B0 final netlist (gate simulation, 24 of 24 runs pass) |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles |
 | Outstanding reads | 24 to 40 | 40 | 40 |
@@ -35,14 +35,14 @@ commit `8e3d02f`. They are read from the sign-off command's whole run on each re
 | Outline | 1.5:1; die at most 3,540,000 um2, aspect 1.48 to 1.52 | 2,614.18 x 1,751.68 um, 4,579,200 um2 (open), aspect 1.492 | the same |
 | Utilization | 45% at the start | 17.6% placed, the macros bind (floorplan check) | the same |
 | Pins | pass-through west and east in bit order, south buses south, rest north | as specified (floorplan check) | the same |
-| Routing | met1 to met5, no overflow before detailed routing | 3 tracks over the adjusted capacity on 3 edges, none over the physical tracks (open); 0 router violations | changed nets only, 0 violations |
-| Clock tree | skew, memory clock pins balanced | register spread 0.479 ns, insertion 3.39 ns mean at ss; memory clock pins within 0.294 ns of the registers' mean; port register skew 0.312 ns (limit 0.5) | clock nets unchanged |
+| Routing | met1 to met5, no overflow before detailed routing | no gcell edge over the adjusted capacity after the last global route; 0 router violations | changed nets only, 0 violations |
+| Clock tree | skew, memory clock pins balanced | register spread 0.478 ns, insertion 3.39 ns mean at ss; memory clock pins within 0.296 ns of the registers' mean; port register skew 0.311 ns (limit 0.5) | clock nets unchanged |
 | Scan | eight chains within 5% | 575/575/574 x 6 flops; shift simulation of the final netlist passes | chains unchanged |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | four-state simulation passes on the final netlist (`make b0-reset-sim`) |
 | Spares | near 2% of instances, no logic over 150 um from a complete group | 99 groups, 3.45% (open); every logic cell within 150 um of one, farthest 146.6 um | 79 spare cells used (21 groups); 78 groups stay complete, 2.72%; 90.49% of logic within 150 um of one, farthest 274.1 um |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches, with the B0 tests sibling_age and empty_pop |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20; the two survivors are proved harmless (`make mutant-proof`) | 28 of 30 and 20 of 20, also by the design's own bench alone (rel-b0-2) |
-| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets; worst changed net 0.6555 ns on sign-off's parasitics and 0.6617 ns on the B0 build's extraction, B0 slew check passes; b0-3 had 0.7609 ns on the build's extraction and failed that check, run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
+| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass, 0 antenna nets | pass, 0 antenna nets; worst changed net 0.6694 ns on the B0 build's extraction, B0 slew check passes; b0-3 had 0.7609 ns there and failed that check, run b0-1 failed slew and load, and a first B0 on route-7 slew by 1.5 ps (see runs) |
 | Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, fed at both ends of every met5 strap | 17.5 mV (0.97%) VDD, 17.2 mV (0.95%) VSS, the same feed |
 | DRC, LVS | clean | pass (KLayout deck), LVS pass | pass, LVS pass; [frozen] holds base layers, placement, clock tree, ports and pins |
 | Equivalence | final netlist equal to the RTL | pass | B0 netlist proved equal to the RTL with both patches; A0 and change (a) alone proved different |
@@ -51,15 +51,16 @@ commit `8e3d02f`. They are read from the sign-off command's whole run on each re
 
 ## Status
 
-Release 1.0 hands over A0 (route-7) and B0 (b0-4) as built from commit `8e3d02f`, with the views of
-`make views`, and neither revision is signed off. A target that three well-founded attempts have missed
-stays listed in `signoff/pending` with its figure and cause, and the release goes on from the best routed
-database; each item below has had its attempts. The whole sign-off passes every check on both revisions
-but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-7 and b0-4).
-`signoff run --release`, which admits no pending row and counts only the design's own bench, fails on
-both revisions for that goal alone (runs rel-a0 and rel-b0-2). The own spare check fails on A0 (the
-share), and the other own checks pass (floorplan, scan shift, four-state reset on both revisions, the B0
-slew check; clock report in `build/flow`).
+Release 1.1 hands over A0 (route-8) and B0 (b0-5) as built from commit `58e4fae`, with the views of
+`make views`, and neither revision is signed off. It replaces release 1.0 (route-7 and b0-4, commit
+`8e3d02f`), whose last global route left 3 tracks of overflow. A target that three well-founded attempts
+have missed stays listed in `signoff/pending` with its figure and cause, and the release goes on from the
+best routed database; each item below has had its attempts. The whole sign-off passes every check on both
+revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-8 and
+b0-5). `signoff run --release`, which admits no pending row and counts only the design's own bench, failed on
+release 1.0's revisions for that goal alone (runs rel-a0 and rel-b0-2) and has not yet run on these.
+The own spare check fails on A0 (the share), and the other own checks pass (floorplan, scan shift,
+four-state reset on both revisions, the B0 slew check; clock report in `build/flow`).
 
 What is open stands in `signoff/pending`:
 
@@ -77,14 +78,21 @@ What is open stands in `signoff/pending`:
   threads, `make least-cover` with `--cluster 16`), so no set of groups on that grid reaches 2.5% (71
   groups); the least there is 2.60%, against the 99 groups that the placement sets down. Without the 16
   groups at the compare the same cells need 58 to 61 groups (2.16%), so that cluster is what keeps the
-  share above the window.
-* The last global route before detailed routing leaves 3 tracks over the router's adjusted capacity on 3
-  edges, two at the group map's west face and one in the band beside the status register. No edge is over
-  its physical tracks, and detailed routing ends with 0 violations. The map's pin face stands 2.18 um into
-  the router's 6.9 um cell; put 0.8 um into it, the face came clear, but the line of the tag table's
-  location bits across the north pocket then overflowed by 18 to 64 tracks (runs r9-a to r9-f).
+  share above the window. A cover of the placed cells in place of samples of every row chose 96 groups
+  (run sp-1), because at this placement density the logic reaches every row, so it was not kept.
 
-route-7 replaced route-5 (56 tracks of overflow, 107 groups at 3.88% with a repair buffer 170.3 um from a
+route-8 replaced route-7, whose last global route before detailed routing left 3 tracks over the router's
+adjusted capacity. The first global route had stopped after the flow's 30 rounds of rip-up and reroute
+while its overflow was still falling; with 100 rounds the repairs' incremental routes clear what it
+leaves, and the last route now leaves none. The same setting had been tried on route-7 (run r8-c) and
+recorded at 129 tracks, read from a congestion report that a route without overflow leaves as it was; the
+global route hook now counts the edges over capacity after the last route itself, and the flow starts
+detailed routing only at zero. Placement, clock tree and spares are route-7's, and only the repairs during
+and after global routing differ (788 of the cells that both layouts hold stand elsewhere or at another
+size in the final DEF). The same router settings
+did not bring the three-row packing of the 45% outline near zero (run grid-8: 2,058 edges over).
+
+Before that, route-7 replaced route-5 (56 tracks of overflow, 107 groups at 3.88% with a repair buffer 170.3 um from a
 group). Its placement lifts the group map one met5 strap pitch and spreads the cells (density 0.45 with one
 site of padding), and its spare groups cover every row. B0's ECO scripts failed on such layouts until
 they could put a spare buffer in front of a long changed net and the heap cluster stood at the registers
