@@ -15,7 +15,9 @@ block, and STATUS[9] records a fold request that found the heap empty.
 ## Targets and results
 
 A0 figures come from run route-8, built from commit `58e4fae`, whose global route settings are the only
-change to A0's flow since route-7; it starts from route-7's placement and clock tree. B0 figures come from run
+change to A0's flow since route-7; it starts from route-7's placement and clock tree. On a fresh clone of
+commit `7b04d92`, `make final` and `make b0` gave the same final DEF and netlist of both revisions, and the
+same GDS but for its time stamps. B0 figures come from run
 b0-5, built from route-8 by the ECO scripts of commit `9e8f239` and signed off with the B0 bench of commit
 `8e3d02f`. They are read from the sign-off command's whole run on each revision
 (`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of
@@ -57,8 +59,9 @@ Release 1.1 hands over A0 (route-8) and B0 (b0-5) as built from commit `58e4fae`
 have missed stays listed in `signoff/pending` with its figure and cause, and the release goes on from the
 best routed database; each item below has had its attempts. The whole sign-off passes every check on both
 revisions but the die-area goal, which is listed open, so both runs end in SIGNOFF OPEN (route-8 and
-b0-5). `signoff run --release`, which admits no pending row and counts only the design's own bench, failed on
-release 1.0's revisions for that goal alone (runs rel-a0 and rel-b0-2) and has not yet run on these.
+b0-5). `signoff run --release`, which admits no pending row and counts only the design's own bench, fails on
+both revisions for that goal alone (runs rel-a0-2 and rel-b0-3, 29 and 30 checks passed), as it did on
+release 1.0's (rel-a0 and rel-b0-2).
 The own spare check fails on A0 (the share), and the other own checks pass (floorplan, scan shift,
 four-state reset on both revisions, the B0 slew check; clock report in `build/flow`).
 
@@ -117,8 +120,8 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 12 minutes on this machine (7 passed, 0 failed at commit cf5bde6, on a
-fresh clone with an empty HOME, beside other runs).
+passed and failed steps. It took 15 minutes on this machine (7 passed, 0 failed at commit 7b04d92, on a
+fresh clone with an empty HOME, beside a whole sign-off run).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
