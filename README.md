@@ -69,7 +69,8 @@ What is open stands in `signoff/pending`:
 
 * The die is 4,579,200 um2 against at most 3,540,000 um2, the 45% outline of the frozen netlist. Three
   rows of three macros in that outline were placed and routed globally in sixteen variants (runs grid-1
-  to grid-7, floorplan description), and none came near the zero overflow that detailed routing needs.
+  to grid-7, floorplan description), and none came near the zero overflow that detailed routing needs;
+  with the router's 100 rounds that closed route-8, the packing still left 2,058 edges over (run grid-8).
   Two rows of turned banks fit only without edge strips, and the count of the nets across their north
   row came to about 980 on about 375 tracks, so that packing was not built. Both revisions keep the
   two-row floorplan, the smallest die that closed.
