@@ -98,8 +98,11 @@ $(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
 	@mkdir -p $(@D)
 	tclsh flow/scripts/outline.tcl $$(cat $<) $(OUTLINE_OPTIONS) -o $@
 
+# The grid's trial fences (FOLD_UNIT_FENCES) count as an input of its floorplan.
+GRID_FENCES := $(if $(filter grid,$(FOLD_FLOORPLAN)),$(BUILD)/flow/unit_fences.txt)
 $(BUILD)/flow/floorplan.key: FORCE $(KIT_FILES) $(BUILD)/flow/outline.mk
-	$(call write_key,$(SYNTH_NETLIST) $(CONSTRAINTS) $(KIT_FILES) $(BUILD)/flow/outline.mk flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+	$(if $(GRID_FENCES),@mkdir -p $(@D) && echo "$(FOLD_UNIT_FENCES)" > $(GRID_FENCES))
+	$(call write_key,$(SYNTH_NETLIST) $(CONSTRAINTS) $(KIT_FILES) $(BUILD)/flow/outline.mk flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk $(GRID_FENCES))
 
 $(BUILD)/flow/floorplan.odb: $(BUILD)/flow/floorplan.key
 	rm -rf $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
@@ -447,6 +450,17 @@ trial-route: $(BUILD)/flow/place.odb flow/scripts/trial_global_route.tcl flow/sc
 	  > $(TRIAL_DIR)/global_route.log 2>&1 || { tail -20 $(TRIAL_DIR)/global_route.log; exit 1; }
 	grep -E "$(TRIAL_ROUTE_SUMMARY)" $(TRIAL_DIR)/global_route.log | tail -12
 	python3 flow/scripts/congestion_map.py $(TRIAL_DIR)/congestion.rpt $(TRIAL_DIR)/trial.def $(TRIAL_DIR)/congestion.png
+
+# Where each unit's cells sit on the placed design, and whose nets cross the trial route's congestion:
+# make unit-placement UNIT_PLACEMENT_OPTIONS="--box NAME=x0,y0,x1,y1 --region NAME=x0,y0,x1,y1"
+UNIT_PLACEMENT_OPTIONS ?=
+.PHONY: unit-placement
+unit-placement: $(PLACED_DEF) $(PLACED_NETLIST) flow/scripts/unit_nets.py flow/scripts/unit_placement.py
+	python3 flow/scripts/unit_nets.py $(PLACED_NETLIST) $(BUILD)/flow/unit_labels.txt > $(BUILD)/flow/unit_nets.txt
+	python3 flow/scripts/unit_placement.py $(PLACED_DEF) $(BUILD)/flow/unit_labels.txt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(if $(filter --region%,$(UNIT_PLACEMENT_OPTIONS)),--congestion $(TRIAL_DIR)/congestion.rpt) \
+	  --picture $(BUILD)/flow/unit_placement.png $(UNIT_PLACEMENT_OPTIONS)
 
 # Base layer XOR
 include checks/xor.mk

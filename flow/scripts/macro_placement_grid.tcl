@@ -25,3 +25,27 @@ foreach gap [grid_gaps $plan] {
 dict for {row feet} [dict get $plan row] {
   puts [format "macro_placement: %s row from %.2f to %.2f um" $row {*}$feet]
 }
+
+# Unit fences for trials
+# FOLD_UNIT_FENCES holds a name pattern and a box in um for each fence. Only cells that keep their
+# unit's name in the flat netlist (registers and memory wrappers) join a fence.
+if {[info exists ::env(FOLD_UNIT_FENCES)]} {
+  set index 0
+  foreach {pattern x0 y0 x1 y1} $::env(FOLD_UNIT_FENCES) {
+    set region [odb::dbRegion_create $block unit_fence$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region unit_fence$index]
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp "^$pattern" $name] && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts "macro_placement: unit fence $index, $count cells match $pattern"
+    incr index
+  }
+}

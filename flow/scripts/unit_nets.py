@@ -67,7 +67,7 @@ def main(path):
             if unit is not None and not name.startswith("_unit_"):
                 if re.match(r"u_", name):
                     continue
-            votes = collections.Counter(cells[n] for n in neighbours[name] if n != name and cells.get(n))
+            votes = collections.Counter(cells[n] for n in sorted(neighbours[name]) if n != name and cells.get(n))
             if votes:
                 best = votes.most_common(1)[0][0]
                 if best != unit and not re.match(r"u_", name):
