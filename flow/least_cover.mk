@@ -8,7 +8,7 @@ LEAST_COVER_TIME ?= 1500
 LEAST_COVER_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach sram,$(SRAMS),$(LIBS)/sky130_sram_macros/lef/$(sram).lef)
 
-.PHONY: least-cover least-cover-env
+.PHONY: least-cover least-cover-env row-cover
 least-cover-env: $(LEAST_COVER)/venv/ready
 
 $(LEAST_COVER)/venv/ready:
@@ -23,3 +23,9 @@ least-cover: $(LEAST_COVER)/venv/ready
 	  $(foreach lef,$(LEAST_COVER_LEFS),--lef $(lef)) \
 	  --reach $(LEAST_COVER_REACH) --step $(LEAST_COVER_STEP) --time-limit $(LEAST_COVER_TIME) \
 	  $(LEAST_COVER_OPTIONS) 2>&1 | tee $(LEAST_COVER)/$(basename $(notdir $(DEF)))_$(LEAST_COVER_REACH)um.log
+
+# The spare script's own cover of the rows against the solver's best cover of the same problem
+ROW_COVER_TIME ?= 120
+row-cover: $(LEAST_COVER)/venv/ready $(BUILD)/flow/place.odb
+	$(LEAST_COVER_PYTHON) flow/scripts/row_cover_solve.py $(RESULTS)/spare_cover.txt $(RESULTS)/spare_cover_chosen.txt \
+	  --time-limit $(ROW_COVER_TIME) --threads 8 2>&1 | tee $(LEAST_COVER)/row_cover.log
