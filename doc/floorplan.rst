@@ -570,12 +570,28 @@ the die above 100%, and 2,058 edges were still over after the last route, so the
 
 .. image:: ../runs/grid-4a-congestion.png
 
+The cause lies in the packing's shape rather than in the cut counts above (run grid-9). The rows floorplan
+has two large pockets: the north one holds the read issuer, the bitmap scanner and the heap at 28% of its
+520,377 um2, and the south one the return and the destination. The three-row packing has only slivers of
+80 to 120 um and the mouth, which is the one place between the staging banks and the south pins. The read
+issuer, the return and the destination, 48% of the cell area, would need about 287,000 um2 of rows at
+45%, twice the mouth. Placed, the mouth holds 100,620 um2 of cells (73%), the scanner, the heap, the APB
+and the registers are strung out along the gaps beside it, and most nets in every hot spot join cells of
+one unit. Fencing the issuer's registers out of the mouth spread its logic over gaps D and E and raised the
+trial's congestion from 2,788 to 63,817 tracks (grid-9b).
+
+.. image:: ../runs/grid-9-units.png
+
+In this picture of grid-9's placement the read issuer is red, the destination green, the return orange,
+the bitmap scanner blue, the pass-through purple, the heap cyan, the self-test magenta, the registers olive
+and the APB black.
+
 Open items
 ----------
 
 * The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The three-row packing in the 45%
-  outline (above) did not route, and the two-row packing of turned banks failed its count, so this
-  floorplan stays.
+  outline (above) did not route, because it has no pocket for the logic between the staging banks and the
+  south pins, and the two-row packing of turned banks failed its count, so this floorplan stays.
 * The last global route before detailed routing left 3 tracks over the router's adjusted capacity on
   route-7: two at the group map's west face, where the wires of its pins enter the halo, and one in the
   band beside the status register. The map's west face, where all its pins lie, stands 2.18 um into the

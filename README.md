@@ -75,9 +75,13 @@ What is open stands in `signoff/pending`:
   rows of three macros in that outline were placed and routed globally in sixteen variants (runs grid-1
   to grid-7, floorplan description), and none came near the zero overflow that detailed routing needs;
   with the router's 100 rounds that closed route-8, the packing still left 2,058 edges over (run grid-8).
-  Two rows of turned banks fit only without edge strips, and the count of the nets across their north
-  row came to about 980 on about 375 tracks, so that packing was not built. Both revisions keep the
-  two-row floorplan, the smallest die that closed.
+  Its shape is the limit: it has no pocket between the staging banks and the south pins, only a
+  300 x 459 um mouth, where the read issuer, the return and the destination (48% of the cell area) would
+  need about twice that at 45%. Placed, cells covered 73% of the mouth, the other units were strung along
+  the narrow gaps, and their own nets made most of the congestion (run grid-9). Two rows of turned banks
+  fit only without edge strips, and the count of the nets across their north row came to about 980 on
+  about 375 tracks, so that packing was not built. Both revisions keep the two-row floorplan, the
+  smallest die that closed.
 * The spare groups are 3.45% of instances against about 2%. Every logic cell lies within 150 um of a
   complete group, because the groups cover samples of every row, so that the buffers that the clock tree
   and repair add later are reached too, and 19 groups stand at the heap compare for B0's tie-break. The
@@ -87,7 +91,9 @@ What is open stands in `signoff/pending`:
   groups); the least there is 2.60%, against the 99 groups that the placement sets down. Without the 16
   groups at the compare the same cells need 58 to 61 groups (2.16%), so that cluster is what keeps the
   share above the window. A cover of the placed cells in place of samples of every row chose 96 groups
-  (run sp-1), because at this placement density the logic reaches every row, so it was not kept.
+  (run sp-1), because at this placement density the logic reaches every row, so it was not kept. On the
+  spare script's own problem the solver does three groups better than its greedy cover at 140 um, and even
+  at the full 150 um it needs 85 groups, 2.98% (run sp-2).
 
 route-8 replaced route-7, whose last global route before detailed routing left 3 tracks over the router's
 adjusted capacity. The first global route had stopped after the flow's 30 rounds of rip-up and reroute
@@ -134,8 +140,10 @@ runs the whole sign-off on each revision (25 to 35 minutes each, most of it DRC)
 (`make own-checks`: floorplan, spare and scan shift checks, the four-state reset and power-grid current
 density checks on both revisions, and the B0 slew check). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
 `b0` and `views` (the hand-off views of both revisions). Other targets: `b0-rtl-sim` (the testbench on the
-B0 RTL), `mutant-proof`, `xor-selftest`, `least-cover DEF=...`, `trial-route` (global route of the placed
-design, with `FOLD_FLOORPLAN=grid` for the 45% outline trials) and `b0-trial`.
+B0 RTL), `mutant-proof`, `xor-selftest`, `least-cover DEF=...`, `row-cover` (the solver on the spare
+script's own cover problem), `trial-route` (global route of the placed design, with `FOLD_FLOORPLAN=grid`
+for the 45% outline trials), `unit-placement` (cell area by unit in boxes of the placed design, and the
+units whose nets cross the trial route's congestion) and `b0-trial`.
 Each stage redoes only when the content of its inputs changes. `build/` may be a link to a folder
 elsewhere, for example under `/var/cache`.
 
@@ -148,7 +156,7 @@ The project needs these installed tools:
 * OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout (its Python module in `$PYTHON_EXE`),
   SymbiYosys with Yices for the mutant proof, and the sky130A PDK with sky130_fd_sc_hd and
   sky130_sram_macros (`$PDK_ROOT`)
-* OR-Tools from PyPI for `make least-cover`, which installs it into a virtual environment under `build/`
+* OR-Tools from PyPI for `make least-cover` and `make row-cover`, which install it into a virtual environment under `build/`
 
 ## Contents
 
