@@ -2,7 +2,8 @@
 # Hand-off views of one revision: checks/views_check.sh DIR FILE...
 # Every file must be there and hold something. A Liberty named fold_engine_CORNER.lib must name
 # that library and carry the corner's temperature and voltage, which shows that the session read
-# the corner's own cell library.
+# the corner's own cell library, and its clock-to-output delays must lie below those of every
+# slower corner's view.
 
 set -u
 dir=$1
@@ -36,8 +37,23 @@ for name in "$@"; do
   fi
 done
 
+# Clock-to-output from the slow view to the fast one
+slow=""; typical=""; fast=""
+for name in "$@"; do
+  case $name in
+    fold_engine_ss_*.lib) slow=$dir/$name ;;
+    fold_engine_tt_*.lib) typical=$dir/$name ;;
+    fold_engine_ff_*.lib) fast=$dir/$name ;;
+  esac
+done
+if [ -z "$slow" ] || [ -z "$typical" ] || [ -z "$fast" ]; then
+  fail "no slow, typical and fast Liberty to compare"
+elif [ -s "$slow" ] && [ -s "$typical" ] && [ -s "$fast" ]; then
+  python3 "$(dirname "$0")/view_delays.py" "$slow" "$typical" "$fast" || fail "clock-to-output does not fall from slow to fast"
+fi
+
 if [ $failed -gt 0 ]; then
   echo "views: $dir failed, $failed faults"
   exit 1
 fi
-echo "views: $# files in $dir, each Liberty at its corner"
+echo "views: $# files in $dir, each Liberty at its corner and faster than the slower corners"

@@ -114,7 +114,9 @@ netlist, an abstract LEF, Liberty models, SPEF and the SDC of each mode.
 
 The memories have a typical view only, so every model is an estimate on the paths through them. Each model
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
-does not take the slow corner's clock-to-output. The model writer leaves out path exceptions with
+does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
+delays must fall from the slow model to the typical one and from there to the fast one (on A0, the
+smallest are 3.923, 2.085 and 1.368 ns, run views-1). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the
 flat netlist, not against the Liberty models.

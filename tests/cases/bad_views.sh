@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Writes a broken copy of one revision's views, which checks/views_check.sh must fail on four
-# counts: no LEF, an empty SPEF, the fast model under the slow model's name, and a typical model
-# whose library has another name.
+# Writes a broken copy of one revision's views, which checks/views_check.sh must fail on five
+# counts: no LEF, an empty SPEF, the fast model under the slow model's name, a typical model whose
+# library has another name, and the clock-to-output delays, which that slow model then has below
+# the typical ones.
 #
 #   tests/cases/bad_views.sh build/views/a0 build/views/bad
 
