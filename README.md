@@ -131,15 +131,16 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took about 7 minutes on a fresh clone of commit 9fecc37 with an empty HOME,
-beside a whole sign-off run (7 passed, 0 failed; 15 minutes at commit 7b04d92 on an earlier machine).
+passed and failed steps. It took 6.9 minutes on a fresh clone of commit ed9b147 with an empty HOME (7
+passed, 0 failed).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
 scripts, their equivalence proofs, the base-layer XOR and the spare report (`make b0`, about 3 minutes),
 runs the whole sign-off on each revision (25 to 35 minutes each, most of it DRC) and then the own checks
 (`make own-checks`: floorplan, spare and scan shift checks, the four-state reset and power-grid current
 density checks on both revisions, and the B0 slew check). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (repair on extracted wires and fill), `final`,
-`b0` and `views` (the hand-off views of both revisions). Other targets: `b0-rtl-sim` (the testbench on the
+`b0` and `views` (the hand-off views of both revisions, each Liberty checked for its corner and for
+clock-to-output that falls from the slow model to the fast one, run views-1). Other targets: `b0-rtl-sim` (the testbench on the
 B0 RTL), `mutant-proof`, `xor-selftest`, `least-cover DEF=...`, `row-cover` (the solver on the spare
 script's own cover problem), `trial-route` (global route of the placed design, with `FOLD_FLOORPLAN=grid`
 for the 45% outline trials), `unit-placement` (cell area by unit in boxes of the placed design, and the
