@@ -19,7 +19,7 @@ change to A0's flow since route-7; it starts from route-7's placement and clock 
 commit `7b04d92`, `make final` and `make b0` gave the same final DEF and netlist of both revisions, and the
 same GDS but for its time stamps. On a new machine, both revisions rebuilt from commit `9fecc37` and signed
 off with the sign-off command as installed there (signoff 1.6d) gave the same figures to the last digit
-(runs chk-a0 and chk-b0). B0 figures come from run
+(runs chk-a0 and chk-b0), as did the whole sign-off again at commit `92b525c` (run chk-2). B0 figures come from run
 b0-5, built from route-8 by the ECO scripts of commit `9e8f239` and signed off with the B0 bench of commit
 `8e3d02f`. They are read from the sign-off command's whole run on each revision
 (`runs/signoff.csv`) and the project's own checks, unless another run is named. Run names are those of
