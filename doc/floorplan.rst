@@ -418,7 +418,7 @@ Packing into the 45% outline
 The floorplan above is bound by its macros at 17.5% utilization. The 45% outline of the frozen netlist is a
 2,274.8 by 1,516.6 um core (specification, RTL freeze), which the outline script gives with
 ``-layout grid -placed_area 295782`` as a die of 2,295.40 by 1,539.52 um (3,533,802 um2, 1.49:1). We
-looked at three packings of the nine macros for it:
+looked at four packings of the nine macros for it:
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +436,10 @@ looked at three packings of the nine macros for it:
    * - Five turned banks side by side
      - gaps of 18 um
      - no data face can use them
+   * - Two columns of turned banks on each side, two banks high, around one pocket
+     - 528.6 um of the width for the pocket and two channels; 111.6 um of the height for a band and two
+       strips
+     - counted, not built: 533 to 599 nets cross each inner column on about 556 tracks
 
 With two rows of turned banks, the north row is crossed only in its three 40 um channels, because the
 macros block met1 to met4 and met5 runs east-west. That gives about 375 met2 and met4 tracks after the
@@ -446,6 +450,28 @@ their units and the self-test (bitmap banks 214, heap banks 178, group map 116),
 keep those nets off it, but the north strip and the channels hold only about 63,000 um2 of cells at 45%.
 So most of about 980 nets cross 375 tracks. Even half of them would be 1.3 nets a track, twice the load
 of the grid's middle row, which already overflowed. We did not build this packing.
+
+With two columns of turned banks on each side, two banks high, the macros leave one pocket between the
+inner columns. With 40 um channels between the outer and inner columns, the pocket is 448.6 um wide between
+the halos, and its north end holds the group map, turned. The staging banks stand in the inner columns with
+their port 0 data faces on the pocket. The bitmap banks (west) and the heap banks (east) stand in the outer
+columns, with their port 0 faces on the channels that they share with the staging banks' port 1 faces. The
+bitmap and heap logic have 28,915 and 16,197 um2 of cells (route-8 placement, ``make unit-placement``), and
+neither fits the 27,000 um2 of rows in its channel at 45%. So their banks' nets cross the inner column to
+the pocket, and so do the 290 pass-through bits. On the west side these are the pass-through, the bitmap
+banks' 151 nets, and staging banks 0 and 1's port 1 reads (92) and self-test nets (66): 533 to 599 nets.
+Across the column the only east-west tracks are met5 over the whole height (392 after the straps) and met3
+in the 111.6 um of band and strips (164), about 556 in all. That is 0.96 to 1.08 nets a track, against the
+0.73 that route-4 routed clean. The east side, with the heap banks' 138 nets, is within 20 nets of the
+west. We did not build this packing either.
+
+All of these packings share one cause. The macros with their halos take 2,664,108 um2 (77%) of the 45%
+core's 3,449,962 um2. That leaves 785,854 um2, and the logic needs about 657,000 um2 of rows at 45%, so rows
+must stand nearly everywhere the macros don't, within reach of the memory faces and the pins. Three rows
+of three give the logic only slivers and no pocket (run grid-9, below). Two rows of turned banks, or
+columns of them, give it a pocket. But they leave only 111.6 um of the height for the rows and routing
+across the macro row or column. The nets that must cross then run on met5 and a few met3 tracks, above the
+load that has routed.
 
 ``make FOLD_FLOORPLAN=grid trial-route`` builds the three-row packing in its own build folder and routes it globally
 after placement. ``flow/scripts/grid_plan.tcl`` holds the plan that the pin, macro and power-grid scripts
@@ -591,7 +617,8 @@ Open items
 
 * The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The three-row packing in the 45%
   outline (above) did not route, because it has no pocket for the logic between the staging banks and the
-  south pins, and the two-row packing of turned banks failed its count, so this floorplan stays.
+  south pins, and the two-row and the column packings of turned banks failed their counts, so this
+  floorplan stays.
 * The last global route before detailed routing left 3 tracks over the router's adjusted capacity on
   route-7: two at the group map's west face, where the wires of its pins enter the halo, and one in the
   band beside the status register. The map's west face, where all its pins lie, stands 2.18 um into the

@@ -80,8 +80,10 @@ What is open stands in `signoff/pending`:
   need about twice that at 45%. Placed, cells covered 73% of the mouth, the other units were strung along
   the narrow gaps, and their own nets made most of the congestion (run grid-9). Two rows of turned banks
   fit only without edge strips, and the count of the nets across their north row came to about 980 on
-  about 375 tracks, so that packing was not built. Both revisions keep the two-row floorplan, the
-  smallest die that closed.
+  about 375 tracks, so that packing was not built. Two columns of turned banks on each side, around one
+  pocket, would put 533 to 599 nets across each inner column on about 556 east-west tracks (counted, not
+  built). In every packing the macros with their halos take 77% of the 45% core. Both revisions keep the
+  two-row floorplan, the smallest die that closed.
 * The spare groups are 3.45% of instances against about 2%. Every logic cell lies within 150 um of a
   complete group, because the groups cover samples of every row, so that the buffers that the clock tree
   and repair add later are reached too, and 19 groups stand at the heap compare for B0's tie-break. The
