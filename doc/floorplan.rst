@@ -451,19 +451,21 @@ keep those nets off it, but the north strip and the channels hold only about 63,
 So most of about 980 nets cross 375 tracks. Even half of them would be 1.3 nets a track, twice the load
 of the grid's middle row, which already overflowed. We did not build this packing.
 
-With two columns of turned banks on each side, two banks high, the macros leave one pocket between the
-inner columns. With 40 um channels between the outer and inner columns, the pocket is 448.6 um wide between
-the halos, and its north end holds the group map, turned. The staging banks stand in the inner columns with
-their port 0 data faces on the pocket. The bitmap banks (west) and the heap banks (east) stand in the outer
-columns, with their port 0 faces on the channels that they share with the staging banks' port 1 faces. The
-bitmap and heap logic have 28,915 and 16,197 um2 of cells (route-8 placement, ``make unit-placement``), and
-neither fits the 27,000 um2 of rows in its channel at 45%. So their banks' nets cross the inner column to
-the pocket, and so do the 290 pass-through bits. On the west side these are the pass-through, the bitmap
-banks' 151 nets, and staging banks 0 and 1's port 1 reads (92) and self-test nets (66): 533 to 599 nets.
-Across the column the only east-west tracks are met5 over the whole height (392 after the straps) and met3
-in the 111.6 um of band and strips (164), about 556 in all. That is 0.96 to 1.08 nets a track, against the
-0.73 that route-4 routed clean. The east side, with the heap banks' 138 nets, is within 20 nets of the
-west. We did not build this packing either.
+With two columns of turned banks on each side, two banks high, the macros leave one pocket between the inner
+columns. With 40 um channels between the outer and inner columns, the pocket is 448.6 um wide between the
+halos. The group map fits it only turned (417.5 um with its halos), so it leaves 31 um beside it, and
+wherever it stands it closes the pocket's north or south edge to the pins there, or cuts the pocket in two.
+The count below leaves that aside. The staging banks stand in the inner columns with their port 0 data faces
+on the pocket. The bitmap banks (west) and the heap banks (east) stand in the outer columns, with their port
+0 faces on the channels that they share with the staging banks' port 1 faces. The bitmap and heap logic have
+28,915 and 16,197 um2 of cells (route-8 placement, ``make unit-placement``), and neither fits the 27,000 um2
+of rows in its channel at 45%. So their banks' nets cross the inner column to the pocket, and so do the 290
+pass-through bits. On the west side these are the pass-through, the bitmap banks' 151 nets, and staging
+banks 0 and 1's port 1 reads (92) and self-test nets (66): 533 to 599 nets. Across the column the only east-
+west tracks are met5 over the whole height (392 after the straps) and met3 in the 111.6 um of band and
+strips (164), about 556 in all. That is 0.96 to 1.08 nets a track, against the 0.73 that route-4 routed
+clean. The east side, with the heap banks' 138 nets, is within 20 nets of the west. We did not build this
+packing either.
 
 All of these packings share one cause. The macros with their halos take 2,664,108 um2 (77%) of the 45%
 core's 3,449,962 um2. That leaves 785,854 um2, and the logic needs about 657,000 um2 of rows at 45%, so rows
