@@ -133,7 +133,7 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`, synthesis, the
 flow through the clock tree with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off on the database after the clock tree and the floorplan check, and ends with a line of
-passed and failed steps. It took 6.9 minutes on a fresh clone of commit ed9b147 with an empty HOME (7
+passed and failed steps. It took 6.9 minutes on a fresh clone of commit 78676f0 with an empty HOME (7
 passed, 0 failed).
 
 `make signoff` builds A0 from a clean checkout to GDS (about 4 minutes), builds B0 from it with both ECO
