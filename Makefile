@@ -81,7 +81,8 @@ export FOLD_BUILD := $(abspath $(BUILD))
 RESULTS := $(FLOW_DIR)/results/sky130hd/fold_engine/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) YOSYS_EXE=/bin/false
-# Floorplan: rows (two macro rows of turned banks) or grid (three rows of three in the 45% outline)
+# Floorplan: rows (two macro rows of turned banks, the group map in the south pocket), compact (the same
+# rows with the group map in the north pocket) or grid (three rows of three in the 45% outline)
 export FOLD_FLOORPLAN ?= rows
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl after_pdn.tcl channel_rows.tcl scan_swap.tcl tie_padding.tcl \
   $(if $(filter grid,$(FOLD_FLOORPLAN)),grid_plan.tcl macro_placement_grid.tcl io_pins_grid.tcl pdn_grid.tcl,macro_placement.tcl io_pins.tcl pdn.tcl))
@@ -90,7 +91,8 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl afte
 # repair buffers and taps) the specification's RTL freeze section gives.
 FROZEN_PLACED_AREA := 295782
 GRID_UTILIZATION ?= 0.45
-OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION))
+OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION)) \
+  $(if $(filter compact,$(FOLD_FLOORPLAN)),-layout compact $(if $(MAP_MOUTH),-map_mouth $(MAP_MOUTH)))
 PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
 
 # Outline from the synthesized area

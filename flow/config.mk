@@ -38,8 +38,8 @@ export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 -include $(BUILD)/flow/outline.mk
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-# FOLD_FLOORPLAN picks the two macro rows of turned banks (rows) or the three rows of the 45% outline
-# (grid).
+# FOLD_FLOORPLAN picks the two macro rows of turned banks with the group map in the south pocket (rows)
+# or in the north pocket (compact), or the three rows of the 45% outline (grid).
 export FOLD_FLOORPLAN ?= rows
 ifeq ($(FOLD_FLOORPLAN),grid)
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macro_placement_grid.tcl

@@ -145,7 +145,20 @@ if {$map_width == 0.0} {
 set group_map_west [expr {$core_urx - 30.0 - 60.0 - 2 * $bank_width - 60.0 - $map_width}]
 set south_span [expr {$group_map_west - 10.0 - $south_pocket_west}]
 set south_pitch [row_pitch [llength $south] $south_span]
-place_row $south $south_pocket_west $south_pitch south
+set south_left $south_pocket_west
+
+# In the compact layout the south pocket has no macro, and its pins are centred under it. The north pocket
+# holds the group map in its middle, and nothing can come down across a macro, so each half of the north
+# pins goes over the gap beside the map on its side.
+set layout [expr {[info exists ::env(FOLD_FLOORPLAN)] ? $::env(FOLD_FLOORPLAN) : "rows"}]
+set pocket_west [expr {$south_pocket_west - 10.0}]
+set pocket_east [expr {$core_urx - 30.0 - 2 * $bank_width - 60.0}]
+if {$layout eq "compact"} {
+    set south_span [expr {$pocket_east - $pocket_west - 20.0}]
+    set south_pitch [row_pitch [llength $south] [expr {min($south_span, $pocket_span)}]]
+    set south_left [expr {($pocket_west + $pocket_east - $south_pitch * ([llength $south] - 1)) / 2.0}]
+}
+place_row $south $south_left $south_pitch south
 
 # North: clk at the centre, heap and bitmap ports to the west, the rest to the east
 set west_side {}
@@ -173,5 +186,16 @@ set north_pitch [row_pitch $north_count $pocket_span]
 set centre [expr {$die_width / 2.0}]
 place_pin -pin_name clk -layer met4 -location [list [on_track $centre 0.46 0.92] $die_height] \
     -pin_size {0.3 2.0} -force_to_die_boundary
-place_row [lreverse $west_side] [expr {$centre - $north_pitch * [llength $west_side]}] $north_pitch north
-place_row $east_side [expr {$centre + $north_pitch}] $north_pitch north
+if {$layout eq "compact"} {
+    set map_west [expr {($pocket_west + $pocket_east - $map_width) / 2.0}]
+    set map_east [expr {$map_west + $map_width}]
+    set west_pitch [row_pitch [llength $west_side] [expr {$map_west - $pocket_west}]]
+    set east_pitch [row_pitch [llength $east_side] [expr {$pocket_east - $map_east}]]
+    set west_left [expr {($pocket_west + $map_west - $west_pitch * ([llength $west_side] - 1)) / 2.0}]
+    set east_left [expr {($map_east + $pocket_east - $east_pitch * ([llength $east_side] - 1)) / 2.0}]
+    place_row $west_side $west_left $west_pitch north
+    place_row $east_side $east_left $east_pitch north
+} else {
+    place_row [lreverse $west_side] [expr {$centre - $north_pitch * [llength $west_side]}] $north_pitch north
+    place_row $east_side [expr {$centre + $north_pitch}] $north_pitch north
+}

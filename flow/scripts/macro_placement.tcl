@@ -67,6 +67,13 @@ set column2 [to_grid [expr {$column1 + $bank_width + $pocket}]]
 set column3 [to_grid [expr {$column2 + $bank_width + $channel}]]
 set map_column [to_grid [expr {$column2 - $channel - $map_width}]]
 
+# The compact layout (FOLD_FLOORPLAN=compact) sets the group map in the middle of the north pocket, so that
+# the south pocket needs no width for it.
+set layout [expr {[info exists ::env(FOLD_FLOORPLAN)] ? $::env(FOLD_FLOORPLAN) : "rows"}]
+if {$layout eq "compact"} {
+    set map_column [to_grid [expr {($column1 + $bank_width + $column2 - $map_width) / 2.0}]]
+}
+
 # Rows
 set south_top [top_on_grid [expr {$core_lly + $south_strip + $bank_height}] up]
 set south_row [to_grid [expr {$south_top - $bank_height}]]
@@ -78,6 +85,12 @@ set north_row [to_grid [expr {$north_top - $bank_height}]]
 # wires from the column to staging bank 2, which overflowed the 45 um strip at its south-west corner.
 set map_lift 110.4
 set map_row [to_grid [expr {$south_row + $map_lift}]]
+
+# In the north pocket the group map stands the same pitch above the north row's foot. The heap logic then
+# has the rows under it, next to both heap faces and the band, and the north pins come down beside it.
+if {$layout eq "compact"} {
+    set map_row [to_grid [expr {$north_row + $map_lift}]]
+}
 
 # Orientations
 # R90 puts the port 0 data face east and its control face south. MXR90 is the same turn

@@ -2,10 +2,11 @@
 # Die and core outline from the synthesized cell area and the macro sizes
 #
 # usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2?
-#        ?-placed_area UM2? ?-layout rows|grid? ?-utilization SHARE? ?-map_column UM? ?-o MAKE_INCLUDE?
+#        ?-placed_area UM2? ?-layout rows|compact|grid? ?-utilization SHARE? ?-map_column UM? ?-map_mouth UM?
+#        ?-o MAKE_INCLUDE?
 
 proc usage {} {
-    puts stderr "usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2? ?-placed_area UM2? ?-layout rows|grid? ?-utilization SHARE? ?-map_column UM? ?-o FILE?"
+    puts stderr "usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2? ?-placed_area UM2? ?-layout rows|compact|grid? ?-utilization SHARE? ?-map_column UM? ?-map_mouth UM? ?-o FILE?"
     exit 2
 }
 
@@ -50,6 +51,11 @@ if {[string is double -strict $source]} {
 set scan_area 0.0
 set spare_area 0.0
 set map_column 270.0
+
+# In the compact layout the group map stands in the north pocket, and the pocket's width beside it, halos
+# included, carries the north pins' nets and the map's own nets past it. At 230 um that is 750 met2 and
+# met4 tracks, of which the router may use 600 for about 600 nets (floorplan description).
+set map_mouth 230.0
 set placed_area_given ""
 set target_given ""
 set layout rows
@@ -62,6 +68,7 @@ foreach {option value} [lrange $argv 1 end] {
         -utilization { set target_given $value }
         -spare_area { set spare_area $value }
         -map_column { set map_column $value }
+        -map_mouth { set map_mouth $value }
         -o { set output $value }
         default { usage }
     }
@@ -113,6 +120,12 @@ if {$layout eq "rows"} {
     set pocket [expr {max($pocket_min, $south_pocket_min)}]
     set width_macros [expr {2 * $edge_strip + 4 * $bank_width + 2 * $channel + $pocket}]
     set height_macros [expr {$south_strip + 2 * $bank_height + $band_min + $north_strip}]
+} elseif {$layout eq "compact"} {
+    # The group map stands in the north pocket with its mouth beside it. The south pocket holds no
+    # macro and takes the same width.
+    set pocket [expr {$map_width + $map_mouth}]
+    set width_macros [expr {2 * $edge_strip + 4 * $bank_width + 2 * $channel + $pocket}]
+    set height_macros [expr {$south_strip + 2 * $bank_height + $band_min + $north_strip}]
 } elseif {$layout eq "grid"} {
     # Three rows of three unturned macros. Each row needs two gaps of rows between its macros, and the
     # row of the group map one mouth for the south pins, 330 um wide.
@@ -127,8 +140,10 @@ set width_min [expr {max($width_macros, $aspect * $height_macros)}]
 # Blocked area, independent of the outline
 set macro_blocked [expr {8 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo) \
     + ($map_width + 2 * $halo) * ($map_height + 2 * $halo)}]
-set channel_blocked [expr {4 * ($channel - 2 * $halo) * $bank_height \
-    + ($channel - 2 * $halo) * $map_height}]
+set channel_blocked [expr {4 * ($channel - 2 * $halo) * $bank_height}]
+if {$layout ne "compact"} {
+    set channel_blocked [expr {$channel_blocked + ($channel - 2 * $halo) * $map_height}]
+}
 
 # Outline at the target utilization
 # The placed area of a netlist that has been through the layout once, when given, replaces the sum.
