@@ -349,28 +349,55 @@ check pin_faces {
 }
 
 # Pocket widths
+# The group map stands in the south pocket (rows floorplan) or in the north one (compact floorplan). The
+# rows beside it are counted on each side that holds rows, between the halos.
+proc map_pocket {} {
+    set map_box [[find_macro u_group_map] getBBox]
+    set north_row [[[find_macro u_heap_bank0] getBBox] yMin]
+    if {[$map_box yMin] >= $north_row} {
+        return [list north [find_macro u_heap_bank0] [find_macro u_heap_bank1]]
+    }
+    return [list south [find_macro u_stage_bank1] [find_macro u_stage_bank2]]
+}
+
 check pockets {
     set north [expr {[um [[[find_macro u_heap_bank1] getBBox] xMin]] - [um [[[find_macro u_heap_bank0] getBBox] xMax]]}]
     set south [expr {[um [[[find_macro u_stage_bank2] getBBox] xMin]] - [um [[[find_macro u_stage_bank1] getBBox] xMax]]}]
-    set column [expr {[um [[[find_macro u_group_map] getBBox] xMin]] - [um [[[find_macro u_stage_bank1] getBBox] xMax]] - 2 * $halo}]
+    lassign [map_pocket] side west_bank east_bank
+    set map_box [[find_macro u_group_map] getBBox]
+    set column [expr {[um [$map_box xMin]] - [um [[$west_bank getBBox] xMax]] - 2 * $halo}]
+    set figure [format "north %.1f um, south %.1f um, rows beside the group map %.1f um" $north $south $column]
+    if {$side eq "north"} {
+        set east_column [expr {[um [[$east_bank getBBox] xMin]] - [um [$map_box xMax]] - 2 * $halo}]
+        set column [expr {min($column, $east_column)}]
+        set figure [format "north %.1f um, south %.1f um, rows beside the group map %.1f and %.1f um" \
+            $north $south [expr {[um [$map_box xMin]] - [um [[$west_bank getBBox] xMax]] - 2 * $halo}] $east_column]
+    }
     set status [expr {min($north, $south) >= $pocket_min && $column >= $map_column_min ? "PASS" : "FAIL"}]
-    report pockets $status [format "north %.1f um, south %.1f um, rows beside the group map %.1f um" $north $south $column]
+    report pockets $status $figure
 }
 
-# Nets into the south pocket
-# A net crosses when it has pins both inside the pocket (from the die edge up to the top of
-# the staging row) and outside it. Beside the group map the pocket narrows to its column of rows
-# and the group map's channel, and that is its mouth. The crossing nets must fit in the share of
-# the met2 and met4 tracks across it that the global router may use, 80% after its layer
-# adjustment of 0.2. An earlier limit of 70% came from trials with the group map's data face
-# turned away from the pocket. With that face turned to the pocket's rows, global routing left
-# 0.2% of the die overflowed at 79% of the tracks.
-check south_pocket {
-    set west [[[find_macro u_stage_bank1] getBBox] xMax]
-    set east [[[find_macro u_stage_bank2] getBBox] xMin]
+# Nets past the group map
+# A net crosses when it has pins both inside the group map's side of its pocket and outside it. In the
+# south pocket that side runs from the die edge up to the top of the staging row, and in the north pocket
+# from the group map's foot up to the die edge, the north pins included. Beside the group map the pocket
+# narrows to its rows and channels, and that is its mouth. The crossing nets must fit in the share of the
+# met2 and met4 tracks across it that the global router may use, 80% after its layer adjustment of 0.2.
+# An earlier limit of 70% came from trials with the group map's data face turned away from the pocket.
+# With that face turned to the pocket's rows, global routing left 0.2% of the die overflowed at 79% of
+# the tracks.
+check map_mouth {
+    lassign [map_pocket] side west_bank east_bank
+    set west [[$west_bank getBBox] xMax]
+    set east [[$east_bank getBBox] xMin]
     set map_box [[find_macro u_group_map] getBBox]
-    set top [expr {max([[[find_macro u_stage_bank1] getBBox] yMax], [[[find_macro u_stage_bank2] getBBox] yMax])}]
-    set bottom [$die yMin]
+    if {$side eq "south"} {
+        set top [expr {max([[$west_bank getBBox] yMax], [[$east_bank getBBox] yMax])}]
+        set bottom [$die yMin]
+    } else {
+        set top [$die yMax]
+        set bottom [$map_box yMin]
+    }
     set crossing 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -391,7 +418,8 @@ check south_pocket {
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
-            if {[center_x $box] >= $west && [center_x $box] <= $east && [center_y $box] <= $top} {
+            set y [center_y $box]
+            if {[center_x $box] >= $west && [center_x $box] <= $east && $y >= $bottom && $y <= $top} {
                 set inside 1
             } else {
                 set outside 1
@@ -404,9 +432,9 @@ check south_pocket {
     set mouth [um [expr {($east - $west) - [$map_box getDX]}]]
     set tracks [expr {int($mouth / 0.46) + int($mouth / 0.92)}]
     set capacity [expr {int($tracks * $mouth_share)}]
-    report south_pocket [expr {$crossing <= $capacity ? "PASS" : "FAIL"}] \
-        [format "%d nets cross a %.1f um mouth beside the group map, %d met2 and met4 tracks (limit %d)" \
-            $crossing $mouth $tracks $capacity]
+    report map_mouth [expr {$crossing <= $capacity ? "PASS" : "FAIL"}] \
+        [format "%d nets cross a %.1f um mouth beside the group map in the %s pocket, %d met2 and met4 tracks (limit %d)" \
+            $crossing $mouth $side $tracks $capacity]
 }
 
 # Scan chains

@@ -187,6 +187,31 @@ set centre [expr {$die_width / 2.0}]
 place_pin -pin_name clk -layer met4 -location [list [on_track $centre 0.46 0.92] $die_height] \
     -pin_size {0.3 2.0} -force_to_die_boundary
 if {$layout eq "compact"} {
+    # The candidate pins go over the channel west of heap bank 0, and the read descriptor and test pins
+    # over the channel east of heap bank 1, so that their nets come down outside the pocket's mouth.
+    set west_channel {}
+    set east_channel {}
+    foreach name $west_side {
+        if {[string match cand* [plain $name]]} {
+            lappend west_channel $name
+        }
+    }
+    foreach name $east_side {
+        if {[regexp {^(rdesc|scan|test_mode)} [plain $name]]} {
+            lappend east_channel $name
+        }
+    }
+    set west_side [lmap name $west_side {expr {$name in $west_channel ? [continue] : $name}}]
+    set east_side [lmap name $east_side {expr {$name in $east_channel ? [continue] : $name}}]
+    set channel_west [expr {$core_llx + 30.0 + $bank_width + 60.0 / 2.0}]
+    set channel_east [expr {$core_urx - 30.0 - $bank_width - 60.0 / 2.0}]
+    set west_channel_pitch [row_pitch [llength $west_channel] 40.0]
+    set east_channel_pitch [row_pitch [llength $east_channel] 40.0]
+    place_row $west_channel [expr {$channel_west - $west_channel_pitch * ([llength $west_channel] - 1) / 2.0}] \
+        $west_channel_pitch north
+    place_row $east_channel [expr {$channel_east - $east_channel_pitch * ([llength $east_channel] - 1) / 2.0}] \
+        $east_channel_pitch north
+
     set map_west [expr {($pocket_west + $pocket_east - $map_width) / 2.0}]
     set map_east [expr {$map_west + $map_width}]
     set west_pitch [row_pitch [llength $west_side] [expr {$map_west - $pocket_west}]]

@@ -86,8 +86,16 @@ set north_row [to_grid [expr {$north_top - $bank_height}]]
 set map_lift 110.4
 set map_row [to_grid [expr {$south_row + $map_lift}]]
 
-# In the north pocket the group map stands the same pitch above the north row's foot. The heap logic then
-# has the rows under it, next to both heap faces and the band, and the north pins come down beside it.
+# In the compact layout the north row's foot stands a whole number of strap pitches above the south row's,
+# as high as the north strip allows, so that all nine macros share one set of met5 straps. Two sets 6.9 um
+# apart would make the grid builder drop one.
+if {$layout eq "compact"} {
+    set north_row [to_grid [expr {$south_row + floor(($north_row - $south_row) / $map_lift) * $map_lift}]]
+    set north_top [to_grid [expr {$north_row + $bank_height}]]
+}
+
+# In the north pocket the heap logic has the rows under the group map, next to both heap faces and the
+# band, and the north pins come down beside it.
 if {$layout eq "compact"} {
     set map_row [to_grid [expr {$north_row + $map_lift}]]
 }

@@ -53,9 +53,10 @@ set spare_area 0.0
 set map_column 270.0
 
 # In the compact layout the group map stands in the north pocket, and the pocket's width beside it, halos
-# included, carries the north pins' nets and the map's own nets past it. At 230 um that is 750 met2 and
-# met4 tracks, of which the router may use 600 for about 600 nets (floorplan description).
-set map_mouth 230.0
+# included, carries the nets of the north pins and of the logic around the map past it. The trial with
+# 230 um counted 819 such nets (run cmp-1). With the candidate and read descriptor pins over the north
+# channels about 680 remain, which fill 80% of the met2 and met4 tracks across 265 um.
+set map_mouth 265.0
 set placed_area_given ""
 set target_given ""
 set layout rows
