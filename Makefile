@@ -92,7 +92,8 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl afte
 FROZEN_PLACED_AREA := 295782
 GRID_UTILIZATION ?= 0.45
 OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION)) \
-  $(if $(filter compact,$(FOLD_FLOORPLAN)),-layout compact $(if $(MAP_MOUTH),-map_mouth $(MAP_MOUTH)))
+  $(if $(filter compact,$(FOLD_FLOORPLAN)),-layout compact $(if $(MAP_MOUTH),-map_mouth $(MAP_MOUTH))) \
+  $(if $(filter rows,$(FOLD_FLOORPLAN)),$(if $(MAP_COLUMN),-map_column $(MAP_COLUMN)))
 PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
 
 # Outline from the synthesized area
