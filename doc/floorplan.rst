@@ -384,24 +384,28 @@ when any check fails or cannot run::
    * - pin_faces
      - every face with used pins looks at a channel of 40 um or more, or at a strip of 20 um or more
    * - pockets
-     - both pockets at least 480 um, at least 60 um of rows beside the group map
-   * - south_pocket
-     - the nets with pins both inside and outside the south pocket fit in 70% of the met2 and met4 tracks
-       beside the group map
+     - both pockets at least 480 um, at least 60 um of rows beside the group map on each side that has
+       rows
+   * - map_mouth
+     - the nets with pins both on the group map's side of its pocket and elsewhere fit in 80% of the met2
+       and met4 tracks beside the group map (south pocket: die edge to the staging row's top; north pocket:
+       the map's foot to the die edge)
    * - scan_chains
      - 8 chains from scan_in to scan_out through the scan flops' SCD pins, within 5% of each other, every scan
        flop on a chain
    * - routing_layers
      - ``MAX_ROUTING_LAYER`` at met5 or below, and no pin or wire above met5
 
-The 70% share of the south pocket check comes from the column trials above: 0.64 nets a track routed with
-0.7% of the die overflowed, and 0.9 nets a track with 9.1%. The keep-out check needs a legalized DEF.
+The share of the mouth check came from the column trials above (0.64 nets a track routed with 0.7% of the
+die overflowed, 0.9 nets a track with 9.1%) and was raised from 70% to 80% once the group map's data face
+looked into the pocket's rows. The check was seen to fail on the north-pocket trials (run cmp-1: 819 nets
+against 600). The keep-out check needs a legalized DEF.
 After global placement alone, cells still overlap the halos, and timing repair in the flow drops buffers
 over the macros.
 
 On the placed floorplan of the first synthesis (``build/fp/final``) the check passes utilization (12.2%,
 set by the macros), keepouts, pin_sides, pass_through, macro_placement, pin_faces (26 used faces, narrowest
-opening 30.0 um), pockets and routing_layers. It fails south_pocket (1,172 nets against a limit of 707) and
+opening 30.0 um), pockets and routing_layers. It fails the mouth check, then named south_pocket (1,172 nets against a limit of 707), and
 scan_chains, which cannot run before scan insertion.
 
 ``tests/cases/misplace_pins.tcl`` writes a copy of a placed DEF with ``ret_valid`` on the north edge and
@@ -751,7 +755,9 @@ Open items
 * The die is 4,579,200 um2 against the goal of at most 3,540,000 um2. The three-row packing in the 45%
   outline (above) did not route, because it has no pocket for the logic between the staging banks and the
   south pins, and the two-row and the column packings of turned banks failed their counts, so this
-  floorplan stays.
+  floorplan stays. Within it the die can shrink only with the group map's mouth, and neither the map in the
+  north pocket nor a column trimmed to the mouth check's limit routed (section "Smallest outline of the two
+  macro rows").
 * The last global route before detailed routing left 3 tracks over the router's adjusted capacity on
   route-7: two at the group map's west face, where the wires of its pins enter the halo, and one in the
   band beside the status register. The map's west face, where all its pins lie, stands 2.18 um into the
