@@ -84,6 +84,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 # Floorplan: rows (two macro rows of turned banks, the group map in the south pocket), compact (the same
 # rows with the group map in the north pocket) or grid (three rows of three in the 45% outline)
 export FOLD_FLOORPLAN ?= rows
+# Width of the channels between the banks of a row, halos included
+export FOLD_BANK_CHANNEL ?= 60
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl io_pins_hook.tcl after_pdn.tcl channel_rows.tcl scan_swap.tcl tie_padding.tcl \
   $(if $(filter grid,$(FOLD_FLOORPLAN)),grid_plan.tcl macro_placement_grid.tcl io_pins_grid.tcl pdn_grid.tcl,macro_placement.tcl io_pins.tcl pdn.tcl))
 
@@ -93,7 +95,8 @@ FROZEN_PLACED_AREA := 295782
 GRID_UTILIZATION ?= 0.45
 OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_area $(FROZEN_PLACED_AREA) -utilization $(GRID_UTILIZATION)) \
   $(if $(filter compact,$(FOLD_FLOORPLAN)),-layout compact $(if $(MAP_MOUTH),-map_mouth $(MAP_MOUTH))) \
-  $(if $(filter rows,$(FOLD_FLOORPLAN)),$(if $(MAP_COLUMN),-map_column $(MAP_COLUMN)))
+  $(if $(filter rows,$(FOLD_FLOORPLAN)),$(if $(MAP_COLUMN),-map_column $(MAP_COLUMN))) \
+  $(if $(filter grid,$(FOLD_FLOORPLAN)),,-channel $(FOLD_BANK_CHANNEL))
 PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
 
 # Outline from the synthesized area

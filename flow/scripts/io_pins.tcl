@@ -121,7 +121,11 @@ foreach inst [$block getInsts] {
 if {$bank_width == 0.0} {
     error "io_pins: no sky130_sram_2kbyte_1rw1r_32x512_8 in the design"
 }
-set south_pocket_west [expr {$core_llx + 30.0 + 2 * $bank_width + 60.0 + 10.0}]
+set channel 60.0
+if {[info exists ::env(FOLD_BANK_CHANNEL)]} {
+    set channel $::env(FOLD_BANK_CHANNEL)
+}
+set south_pocket_west [expr {$core_llx + 30.0 + 2 * $bank_width + $channel + 10.0}]
 
 # South: decoder return first, then the destination stream
 set south {}
@@ -142,7 +146,7 @@ foreach master [[ord::get_db] getLibs] {
 if {$map_width == 0.0} {
     error "io_pins: no sky130_sram_1kbyte_1rw1r_32x256_8 in the libraries"
 }
-set group_map_west [expr {$core_urx - 30.0 - 60.0 - 2 * $bank_width - 60.0 - $map_width}]
+set group_map_west [expr {$core_urx - 30.0 - $channel - 2 * $bank_width - 60.0 - $map_width}]
 set south_span [expr {$group_map_west - 10.0 - $south_pocket_west}]
 set south_pitch [row_pitch [llength $south] $south_span]
 set south_left $south_pocket_west
@@ -152,7 +156,7 @@ set south_left $south_pocket_west
 # pins goes over the gap beside the map on its side.
 set layout [expr {[info exists ::env(FOLD_FLOORPLAN)] ? $::env(FOLD_FLOORPLAN) : "rows"}]
 set pocket_west [expr {$south_pocket_west - 10.0}]
-set pocket_east [expr {$core_urx - 30.0 - 2 * $bank_width - 60.0}]
+set pocket_east [expr {$core_urx - 30.0 - 2 * $bank_width - $channel}]
 if {$layout eq "compact"} {
     set south_span [expr {$pocket_east - $pocket_west - 20.0}]
     set south_pitch [row_pitch [llength $south] [expr {min($south_span, $pocket_span)}]]
@@ -203,8 +207,8 @@ if {$layout eq "compact"} {
     }
     set west_side [lmap name $west_side {expr {$name in $west_channel ? [continue] : $name}}]
     set east_side [lmap name $east_side {expr {$name in $east_channel ? [continue] : $name}}]
-    set channel_west [expr {$core_llx + 30.0 + $bank_width + 60.0 / 2.0}]
-    set channel_east [expr {$core_urx - 30.0 - $bank_width - 60.0 / 2.0}]
+    set channel_west [expr {$core_llx + 30.0 + $bank_width + $channel / 2.0}]
+    set channel_east [expr {$core_urx - 30.0 - $bank_width - $channel / 2.0}]
     set west_channel_pitch [row_pitch [llength $west_channel] 40.0]
     set east_channel_pitch [row_pitch [llength $east_channel] 40.0]
     place_row $west_channel [expr {$channel_west - $west_channel_pitch * ([llength $west_channel] - 1) / 2.0}] \

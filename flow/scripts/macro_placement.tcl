@@ -12,6 +12,10 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 set halo 10.0
 set edge_strip 30.0
 set channel 60.0
+set map_channel 60.0
+if {[info exists ::env(FOLD_BANK_CHANNEL)]} {
+    set channel $::env(FOLD_BANK_CHANNEL)
+}
 set north_strip 20.0
 set south_strip 45.0
 
@@ -65,7 +69,7 @@ set column0 [to_grid [expr {$core_llx + $edge_strip}]]
 set column1 [to_grid [expr {$column0 + $bank_width + $channel}]]
 set column2 [to_grid [expr {$column1 + $bank_width + $pocket}]]
 set column3 [to_grid [expr {$column2 + $bank_width + $channel}]]
-set map_column [to_grid [expr {$column2 - $channel - $map_width}]]
+set map_column [to_grid [expr {$column2 - $map_channel - $map_width}]]
 
 # The compact layout (FOLD_FLOORPLAN=compact) sets the group map in the middle of the north pocket, so that
 # the south pocket needs no width for it.

@@ -3,10 +3,10 @@
 #
 # usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2?
 #        ?-placed_area UM2? ?-layout rows|compact|grid? ?-utilization SHARE? ?-map_column UM? ?-map_mouth UM?
-#        ?-o MAKE_INCLUDE?
+#        ?-channel UM? ?-o MAKE_INCLUDE?
 
 proc usage {} {
-    puts stderr "usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2? ?-placed_area UM2? ?-layout rows|compact|grid? ?-utilization SHARE? ?-map_column UM? ?-map_mouth UM? ?-o FILE?"
+    puts stderr "usage: tclsh outline.tcl CELL_AREA|SYNTH_STAT_FILE ?-scan_area UM2? ?-spare_area UM2? ?-placed_area UM2? ?-layout rows|compact|grid? ?-utilization SHARE? ?-map_column UM? ?-map_mouth UM? ?-channel UM? ?-o FILE?"
     exit 2
 }
 
@@ -60,6 +60,7 @@ set map_mouth 265.0
 set placed_area_given ""
 set target_given ""
 set layout rows
+set channel_given ""
 set output ""
 foreach {option value} [lrange $argv 1 end] {
     switch -- $option {
@@ -70,6 +71,7 @@ foreach {option value} [lrange $argv 1 end] {
         -spare_area { set spare_area $value }
         -map_column { set map_column $value }
         -map_mouth { set map_mouth $value }
+        -channel { set channel_given $value }
         -o { set output $value }
         default { usage }
     }
@@ -96,6 +98,10 @@ lassign [macro_size sky130_sram_1kbyte_1rw1r_32x256_8] map_height map_width
 set halo 10.0
 set edge_strip 30.0
 set channel 60.0
+set map_channel 60.0
+if {$channel_given ne ""} {
+    set channel $channel_given
+}
 set north_strip 20.0
 set south_strip 45.0
 set band_min 60.0
@@ -117,7 +123,7 @@ set tap_share 0.017
 # Smallest outline that holds the macros
 if {$layout eq "rows"} {
     # The south pocket holds the group map, its channel to staging bank 2 and a column of rows.
-    set south_pocket_min [expr {$halo + $map_column + $halo + $map_width + $channel}]
+    set south_pocket_min [expr {$halo + $map_column + $halo + $map_width + $map_channel}]
     set pocket [expr {max($pocket_min, $south_pocket_min)}]
     set width_macros [expr {2 * $edge_strip + 4 * $bank_width + 2 * $channel + $pocket}]
     set height_macros [expr {$south_strip + 2 * $bank_height + $band_min + $north_strip}]
@@ -143,7 +149,7 @@ set macro_blocked [expr {8 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $ha
     + ($map_width + 2 * $halo) * ($map_height + 2 * $halo)}]
 set channel_blocked [expr {4 * ($channel - 2 * $halo) * $bank_height}]
 if {$layout ne "compact"} {
-    set channel_blocked [expr {$channel_blocked + ($channel - 2 * $halo) * $map_height}]
+    set channel_blocked [expr {$channel_blocked + ($map_channel - 2 * $halo) * $map_height}]
 }
 
 # Outline at the target utilization
