@@ -274,3 +274,67 @@ and the last column gives the trial that showed the same fault or the reason it 
      - spares.tcl places 16 groups within 75 um of the compare on every floorplan (grid trials: 16 or 17),
        and on route-7 a group within 30 um of each of the 38 registers that the tie-break reads (19
        groups in all, the spare check and ``make b0`` on route-7)
+
+Smallest outline of the two macro rows
+--------------------------------------
+
+A reviewer who had no part in the floorplan got only the requirements and the derivation in the floorplan
+description (section "Smallest outline of the two macro rows"), as it stood before the trims trim-b to
+trim-d, and worked its figures through. Rows A1 to A7 are the faults shown. The checks that held included
+the row width of 1,846.2 um plus the pocket, that the height never sets the die, the cost of about 3,450 um2
+of die for each um of pocket, and the least mouths of 329 and 230 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - trim-255's two edges over capacity lay at the register fence and at heap bank 1's face, not in the
+       mouth, so they do not show that the pocket cannot shrink. Columns between 255 and 270 um were not
+       tried, and trim-249 was dropped on the check alone.
+     - high
+     - Read the overflow of the trims and repair its causes before concluding.
+     - trim-b to trim-d: the faces moved off the router's cells, and the last route went from 7 to 4 to
+       291 edges; trim-249 was not routed, since it fails the check
+   * - A2
+     - The strips (30 um) and channels (60 um) stand 10 and 20 um above the floorplan check's minimum,
+       and a south channel carries about 107 nets, 41 um at the mouth check's share. That is up to 4.5%
+       of the die with no count behind it.
+     - high
+     - Count the channels' nets and try narrower channels.
+     - trim-b to trim-d (50 and 52 um channels); the strips were not tried, because the west strip holds
+       staging bank 0's port 1 face and the pass-through's port buffers, which were not counted
+   * - A3
+     - The die figures did not follow from the width formula: the die margins and the row snap were not
+       stated, and the die's aspect is 1.49, not 1.5.
+     - medium
+     - State the margins (10.12 and 10.88 um) and the snap to rows of 2.72 um.
+     - Floorplan description, "Width and height"; the aspect stays inside 1.48 to 1.52
+   * - A4
+     - The 80% share was given as the share at which route-8 routed, but route-8 routed at 75%, and the
+       crossing count moves with the placement (824 to 859 nets on the rows trials).
+     - medium
+     - Quote 80% as the check's limit and route-8's 75% as measured.
+     - Floorplan description, "The pocket that holds the group map"; trial table
+   * - A5
+     - The north pocket's count of about 600 nets left out the heap banks' data faces, about 144 nets,
+       which the section itself puts in the mouth.
+     - medium
+     - Count them: about 750 nets and a 287 um mouth.
+     - cmp-1 measured 819 nets
+   * - A6
+     - Small slips: 747.8 - 726.5 is 21.3 um, and the limit of 912 rounds the track count down.
+     - low
+     - Corrected in the text.
+     - Floorplan description
+   * - A7
+     - The section did not say that the 45% outline is out of reach in this family: a core of about
+       2,275 um leaves the group map's pocket a mouth of about 30 um against 858 nets.
+     - low
+     - Say so, and keep the die-area goal listed as missed.
+     - Floorplan description, "Width and height"; the die-area row of the pending list

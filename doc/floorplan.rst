@@ -422,33 +422,38 @@ Smallest outline of the two macro rows
 Release 1.1's die is 29% over the 45% outline, and at 1.5:1 some of that looks like space kept only for
 symmetry: the north pocket is as wide as the south one, and the band is about 200 um taller than it needs
 to be. This section derives the smallest die that the two rows of turned banks allow, from counts on the
-placed route-8 design, before anything new is placed.
+placed route-8 design, and then gives the trials that tested it.
 
 Width and height
 ~~~~~~~~~~~~~~~~
 
 Each macro row holds two edge strips of 30 um, four banks of 416.54 um, two channels of 60 um and a pocket
-of width P, so both rows are 1,846.2 + P wide. The strips and channels already hold the floorplan check's
-least rows (20 um beside a used face at the die edge, 40 um between two macros), and each south channel
-serves two used faces: port 0 of one staging bank and port 1 of the next. The north channels serve one
-face each, but the columns are shared by both rows, so a narrower north channel would only widen the north
-pocket.
+of width P, so both rows are 1,846.2 + P wide. Strips and channels include the 10 um halos. The floorplan
+check asks for 20 um beside a used face at the die edge and 40 um between two macros, so they are 10 and
+20 um above its minimum. Each south channel serves two used faces, 72 port 0 pins of one staging bank and
+35 port 1 pins of the next, which is 107 nets, or 41 um at the mouth check's share below. The channels were
+set to 60 um by the congestion of run place-4, and the north channels follow the south ones because the
+columns are shared.
 
 The height is 45 + 683.1 + band + 683.1 + 20 = 1,431.2 um plus the band, and the band needs at least 60 um,
-so the macros need 1,491.2 um. At 1.5:1 a width above 1.5 x 1,491.2 = 2,236.8 um sets the height, and
-every pocket below is wide enough for that. The die is then W x W / 1.5 plus the margins, and every um of
-pocket costs about 3,450 um2 of die. Height above 1,491 um goes to the band, which holds 8.5% of its rows
-in cells on route-8. Giving it more height, or carrying more of the pass-through on met5 over the macro
-rows, changes no width, because what sets the width is the pocket below.
+so the macros need 1,491.2 um. At 1.5:1 a core width above 1.5 x 1,491.2 = 2,236.8 um sets the height,
+and even a pocket with no mouth (P = 397.5 um) gives 2,243.7 um. The core height is the width over 1.5,
+rounded up to whole rows of 2.72 um, and the die adds 10.12 um on each side and 10.88 um at each end, so
+its aspect comes to about 1.49. Every um of pocket costs about 3,450 um2 of die. Height above 1,491 um goes
+to the band, which holds 8.5% of its rows in cells on route-8. Giving it more height, or carrying more of
+the pass-through on met5 over the macro rows, changes no width, because what sets the width is the pocket
+below. In this family the 45% outline (a core width of about 2,275 um) would leave the group map's pocket
+a mouth of about 30 um, so that target is out of reach here.
 
 The pocket that holds the group map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One pocket must hold the group map, 397.5 um wide after its turn. Nothing crosses a macro from north to
-south, because met5 is the only layer over it and runs east-west, so every net between that pocket's pin
+south, because the SRAMs block met1 to met4 and met5 runs east-west, so every net between that pocket's pin
 edge and the band passes beside the map. We call that width the pocket's mouth, so P = 397.5 + mouth. The
-floorplan check (``map_mouth``) holds the nets that cross the mouth to 80% of its met2 and met4 tracks,
-3.26 tracks an um, the share at which the column trials above and route-8 routed.
+floorplan check (``map_mouth``) holds the nets that cross the mouth to 80% of its met2 and met4 tracks
+(3.26 tracks an um, with no allowance for the met4 straps). Route-8 routed at 75% (858 nets on 1,141
+tracks), so 80% is a check limit, not a share that a layout has routed at.
 
 .. list-table:: Mouth of each pocket, counted before the trials
    :header-rows: 1
@@ -462,26 +467,27 @@ floorplan check (``map_mouth``) holds the nets that cross the mouth to 80% of it
      - 858 (route-8 placement)
      - 329 um
      - 726.5 um
-     - about 2,592 x 1,737 um, 4.50 mm2
+     - about 2,593 x 1,738 um, 4.51 mm2
    * - north pocket
-     - about 600: 502 north pins, the map's 100 nets to the destination and self-test
+     - about 600: 502 north pins and the map's 100 nets to the destination and self-test
      - 230 um
      - 627.5 um
      - 2,494.12 x 1,672.80 um, 4.17 mm2
 
-In the south pocket the count leaves 1.7% of release 1.1's die to recover, since its mouth of 350.3 um
-carries 858 nets against a limit of 912. The north pocket looks cheaper, because its logic needs only about
-480 um and the map would take the 267 um that it has spare. It would then carry the north pins instead of
-the south ones (502 against 388), and the heap banks' data faces, whose pins lie 91 to 530 um above the
-row's foot, would look into the mouth beside the map.
+In the south pocket the count leaves about 21 um of pocket, 1.6% of release 1.1's die. The north pocket
+looked cheaper, because its logic holds 28% of its rows and the map could take part of that width. It
+would then carry the north pins instead of the south ones (502 against 388). The count of 600 left out the
+two heap banks' data faces (72 pins each), whose pins lie 91 to 530 um above the row's foot and would look
+into the mouth beside the map. With them it is about 750 nets and a mouth of 287 um, and cmp-1 measured 819.
 
 Trials
 ~~~~~~
 
 Each trial was placed and routed globally (``make trial-route``, the router's 30 rounds) and timed at ss
 with placement parasitics. ``FOLD_FLOORPLAN=compact`` builds the north-pocket layout, with the map one
-strap pitch above the north row's foot and each half of the north pins over the gap on its side, and
-``MAP_COLUMN`` sets the south pocket's column in the rows layout.
+strap pitch above the north row's foot and each half of the north pins over the gap on its side.
+``MAP_COLUMN`` and ``FOLD_BANK_CHANNEL`` set the rows layout's column beside the map and its bank channels.
+The runs that looked routable went on through the clock tree and the flow's global route with 100 rounds.
 
 .. list-table::
    :header-rows: 1
@@ -491,43 +497,61 @@ strap pitch above the north row's foot and each half of the north pins over the 
      - Die (um2)
      - Mouth nets / limit
      - Trial congestion (tracks)
-     - Placed WNS (ns)
-   * - route-8 placement
-     - rows, 270 um column
+     - Last global route (edges over)
+   * - route-8
+     - rows, 270 um column, 60 um channels
      - 4,579,200
      - 858 / 912
-     - 3
-     - -0.715
+     - 3 (trial-8)
+     - 0
    * - cmp-1
      - compact, 230 um mouth
      - 4,172,164
      - 819 / 600
      - 1,572
-     - -0.779
+     - not run
    * - cmp-2
      - cmp-1 with the map three pitches up, in a 150 um north strip
      - 4,172,164
      - 1,266 / 600
      - 6,641
-     - -1.797
+     - not run
    * - cmp-3
      - compact, 265 um mouth, candidate and read descriptor pins over the north channels
      - 4,285,678
      - 965 / 691
      - 402
-     - -1.302
+     - 300
    * - trim-249
      - rows, 249 um column
      - 4,506,864
      - 859 / 857
      - 8
-     - -0.658
+     - not run
    * - trim-255
      - rows, 255 um column
      - 4,531,408
      - 840 / 873
      - 121
-     - -1.039
+     - 2
+   * - trim-b
+     - rows, 255 um column, 50 um channels
+     - 4,461,844
+     - 824 / 873
+     - 51
+     - 7
+   * - trim-c
+     - rows, 259 um column, 50 um channels
+     - 4,475,236
+     - not counted
+     - 56
+     - 4
+   * - trim-d
+     - rows, 259 um column, 52 um channels
+     - 4,489,446
+     - not counted
+     - not run
+     - 291
 
 The north pocket carried more nets than counted. In cmp-1 the congestion sat in both gaps beside the
 map's lower half, where the north pins' nets meet the heap faces' pins and the cells that the placer puts
@@ -535,17 +559,21 @@ next to them. Lifting the map above most of the heap pins (cmp-2) took the band 
 east-west traffic then spilled onto met5 over the macro rows beside the pockets and crowded the band's
 ends at both pockets, and the gaps beside the map's foot stayed full. cmp-3 moved 136 north pins over the
 north channels and widened the mouth, but the pocket above the map's foot then held 45,191 um2 of cells,
-mostly bitmap, destination, heap and APB logic near the pins, and 965 nets crossed. It went through the clock
-tree and the flow's global route with 100 rounds, and the last route left 300 gcell edges over capacity
-(run cmp-3), against none on route-8. For the same load per track as route-8's south pocket the north mouth
-would need about 395 um, which gives a wider pocket than the rows layout has.
+mostly bitmap, destination, heap and APB logic near the pins, and 965 nets crossed. Its last global route
+left 300 gcell edges over capacity. For route-8's load of 0.75 nets a track the north mouth would need
+about 395 um, which gives a wider pocket than the rows layout has.
 
-In the rows layout the mouth shrinks only to the check's limit. trim-249 failed the check by two nets.
-trim-255 passed it, went through the clock tree and global routing, and left 2 gcell edges over capacity
-after the last route (25 tracks after the first route's 100 rounds, against route-8's 9), one at the
-register fence in the band and one at heap bank 1's face. So the rows layout of release 1.1 is the
-smallest die of the two macro rows that routed, and its pocket is within 21 um of the least that the
-count allows. The die stays at 4,579,200 um2.
+In the rows layout the trims narrowed the column toward the mouth check's limit and the bank channels
+toward their 41 um count. trim-249 failed the check by two nets. The others passed it and went through
+the clock tree (WNS +0.06 to +0.34 ns at ss, route-8 +0.46 ns), but none left the last global route
+clean. The edges over capacity were not in the mouth. They lay at the register fence's east edge in the
+band in every trim, and at the bank faces that stand 5.5 um into the router's 6.9 um cells (trim-b and
+trim-c, x = 917.7 and 1,642.2 um). trim-d moved those faces to within 1.2 um of a cell edge, as on
+route-8, and its placement then left 291 edges over, most of them around the fence and in the north
+pocket. The result swings from 2 to 291 edges with changes of 4 um, so the narrower rows layouts stand at
+the edge of what routes, and we stopped there. Release 1.1's floorplan is the smallest die of the two
+macro rows that routed, and the die stays at 4,579,200 um2. The strips were not narrowed, because the west
+strip holds staging bank 0's port 1 face and the pass-through's port buffers, which were not counted.
 
 Packing into the 45% outline
 ----------------------------
