@@ -15,11 +15,12 @@ records a fold request that found the heap empty.
 ## Targets and results
 
 A0 figures come from run route-8 and B0 figures from run b0-5 of the [runs table](runs/runs.rst), read
-from the whole sign-off (`runs/signoff.csv`) and the own checks unless another run is named.
+from the whole sign-off (`runs/signoff.csv`) and the own checks unless another run is named. Run rel-1.2
+rebuilt both from a clean checkout of commit `1c8f8ed` with the same figures.
 
 | Target | Specification | A0 (route-8) | B0 (b0-5) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed (whole `make signoff` at `f26e988`) | SIGNOFF OPEN, 30 checks passed (whole `make signoff` at `f26e988`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed (rel-1.2) | SIGNOFF OPEN, 30 checks passed (rel-1.2) |
 | Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 ns (func, ss) | +0.546 ns (func, ss) |
 | Hold, every mode | met at ff | +0.121 ns at ff | +0.121 ns at ff |
 | Heap sibling compare | 6 ns of setup slack at ss after routing in A0, B0's tie-break met | 6.313 ns | 4.142 ns with the tie-break |
@@ -27,7 +28,7 @@ from the whole sign-off (`runs/signoff.csv`) and the own checks unless another r
 | Next victim | within 24 cycles | 8 cycles | 8 cycles |
 | Outstanding reads | 24 to 40 | 40 | 40 |
 | Cells | about 14,000 with spares, at most 28,000 | 13,183 synthesized | the same cells |
-| Outline | 1.5:1 (aspect 1.48 to 1.52), die at most 3,540,000 um2, 45% utilization at the start | 4,579,200 um2 (open) | the same |
+| Outline | 1.5:1 (aspect 1.48 to 1.52), die at most 3,540,000 um2, 45% utilization at the start | 4,579,200 um2, aspect 1.492 (open) | the same |
 | Pins | pass-through west and east in bit order, south buses south, rest north | as specified | the same |
 | Routing | met1 to met5, no overflow before detailed routing | 0 overflow | changed nets only |
 | Clock tree | skew, memory clock pins balanced | port register skew 0.311 ns | unchanged |
@@ -45,19 +46,27 @@ from the whole sign-off (`runs/signoff.csv`) and the own checks unless another r
 
 ## Release
 
-This is release 1.1, with A0 from run route-8 (commit `58e4fae`), B0 from run b0-5 and the hand-off views
-of `make views`. It follows release 1.0 (route-7 and b0-4). Neither revision is signed off. A whole
-`make signoff` from a clean checkout of commit `f26e988` ended in SIGNOFF OPEN on both, with 29 checks
-passed on A0 and 30 on B0 and the die-area goal open. Timing, electrical limits, routing, DRC, LVS,
-equivalence, the benches and the base-layer XOR are closed on both revisions, and so are the own checks
-other than the spare check. Two items stay open in `signoff/pending`:
+This is release 1.2. It hands over the layouts of release 1.1 unchanged, A0 from run route-8 (built from
+commit `58e4fae`) and B0 from run b0-5, with the hand-off views of `make views`. A whole `make signoff`
+from a clean checkout of commit `1c8f8ed` (run rel-1.2, 32 minutes) rebuilt the same final DEF and netlist
+of both revisions and the same figures (`runs/signoff.csv` unchanged). It ended in SIGNOFF OPEN on both,
+with 29 checks passed on A0 and 30 on B0 and the die-area goal open, so neither revision is signed off.
+Timing, electrical limits, routing, DRC, LVS, equivalence, the benches and the base-layer XOR are closed
+on both, and so are the own checks other than the spare check.
 
-* The die is 4,579,200 um2 against at most 3,540,000 um2. No packing of the macros in the 45% outline routed.
+Release 1.2 looked for a smaller die of the two macro rows (floorplan description, section "Smallest
+outline of the two macro rows"). The group map's pocket can narrow only with the nets that pass beside
+the map, and neither the map in the north pocket (runs cmp-1 to cmp-3) nor narrower columns and channels
+in the south (runs trim-249 to trim-d) left the last global route clean, so release 1.1's floorplan stays.
+Two items stay open in `signoff/pending`:
+
+* The die is 4,579,200 um2 against at most 3,540,000 um2. No packing of the macros in the 45% outline
+  routed, and no smaller die of the two macro rows did.
 * The spare groups are 3.45% of instances against about 2%. They cover every row, and 19 serve change (a).
 
 One weakness found on the way is not closed. Change (b) takes 12 of its 21 cells from five groups that
 change (a) also uses. The RTL is frozen at commit `9f74df0`, and B0's changes are patches in `eco/`. How
-releases 1.0 and 1.1 came about is told in the [release history](runs/history.rst).
+the releases came about is told in the [release history](runs/history.rst) and the [runs table](runs/runs.rst).
 
 ## Building and testing
 
@@ -69,8 +78,8 @@ It runs the front of the sign-off (`signoff run signoff/fold_engine.toml --only 
 synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early sign-off
 and the floorplan check. On a fresh clone of commit 78676f0 it took 6.9 minutes (7 passed, 0 failed).
 
-`make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off on each (25 to
-35 minutes each, most of it DRC) and then the own checks. Single stages are `make synth`, `floorplan`,
+`make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off on each and then the own
+checks, 32 minutes in all (run rel-1.2). Single stages are `make synth`, `floorplan`,
 `place`, `cts`, `route`, `eco`, `final`, `b0` and `views`. `build/` may be a link to a folder elsewhere.
 
 The project needs these installed tools:
