@@ -76,7 +76,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the front of the sign-off (`signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`),
 synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early sign-off
-and the floorplan check. On a fresh clone of commit 78676f0 it took 6.9 minutes (7 passed, 0 failed).
+and the floorplan check. On a fresh clone of commit bdbbcd6 with an empty HOME it took 7.3 minutes (7 passed, 0 failed).
 
 `make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off on each and
 then the own checks, 32 minutes in all (run rel-1.2). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `b0` and `views`. `build/` may be a link to a folder elsewhere.
