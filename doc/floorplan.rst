@@ -445,6 +445,42 @@ the pass-through on met5 over the macro rows, changes no width, because what set
 below. In this family the 45% outline (a core width of about 2,275 um) would leave the group map's pocket
 a mouth of about 30 um, so that target is out of reach here.
 
+Area of each pocket
+~~~~~~~~~~~~~~~~~~~
+
+By cell area alone the pockets could be far narrower than 747.8 um. The unit placement report of route-8
+(``make unit-placement``) gives each unit's cells, and at 45% less the 1.7% tap share a unit needs its area
+over 0.433 in rows. A pocket's rows are 683.1 um tall.
+
+.. list-table:: Rows needed at 45%, route-8 cells
+   :header-rows: 1
+
+   * - Place
+     - Units
+     - Cells (um2)
+     - Rows at 45% (um2)
+     - Width or height
+   * - north pocket
+     - read issuer, bitmap scanner, heap, APB
+     - 120,625
+     - 278,580
+     - 408 um wide
+   * - south pocket beside the group map
+     - destination, return
+     - 68,834
+     - 158,970
+     - 233 um wide
+   * - band
+     - pass-through, self-test, registers
+     - 60,818
+     - 140,457
+     - 55 um of rows across the core
+
+By area, the south pocket would need 10 + 233 + 10 + 397.5 + 60 = 710.5 um with the group map and its
+channel, and the north pocket about 428 um. The south pocket's width then sets the die, as the mouth count
+below also finds, and the north pocket's spare 320 um cannot be given back, because the die is one
+rectangle. Only the map's move north would use it.
+
 The pocket that holds the group map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -57,7 +57,8 @@ on both, and so are the own checks other than the spare check.
 Release 1.2 looked for a smaller die of the two macro rows (floorplan description, section "Smallest
 outline of the two macro rows"). The group map's pocket can narrow only with the nets that pass beside
 the map, and neither the map in the north pocket (runs cmp-1 to cmp-3) nor narrower columns and channels
-in the south (runs trim-249 to trim-d) left the last global route clean, so release 1.1's floorplan stays.
+in the south (runs trim-249 to trim-d) passed both the mouth check and a clean last global route, so
+release 1.1's floorplan stays.
 Two items stay open in `signoff/pending`:
 
 * The die is 4,579,200 um2 against at most 3,540,000 um2. No packing of the macros in the 45% outline
