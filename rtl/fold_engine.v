@@ -358,6 +358,9 @@ module fold_engine #(
   wire drained = nothing_in_flight && (!fold_enable || heap_count == 11'd0);
   wire idle = nothing_in_flight && !fold_enable && !heap_busy && !destination_busy;
 
+  // A pop request that the heap would start but for its count
+  wire empty_pop = pop_request && !pop_valid && heap_count == 11'd0;
+
   // Hold takes the start pulse too, so that the ready flops are already low
   // in the first cycle of the self-test.
   wire hold = test_active || self_test_start;
@@ -573,6 +576,7 @@ module fold_engine #(
     .group_open        (group_open),
     .gmap_count        (gmap_count),
     .bitmap_dropped    (bitmap_dropped),
+    .empty_pop         (empty_pop),
     .unknown_tag_unit  (unknown_tag_unit),
     .copied_unit       (copied_unit),
     .stale_unit        (stale_unit),

@@ -27,6 +27,7 @@ module fold_registers (
 
   // Event pulses
   input  wire        bitmap_dropped,
+  input  wire        empty_pop,
   input  wire        unknown_tag_unit,
   input  wire        copied_unit,
   input  wire        stale_unit,
@@ -68,6 +69,7 @@ module fold_registers (
   reg [31:0] groups_closed;
   reg        self_test_refused;
   reg        bitmap_dropped_seen;
+  reg        empty_pop_seen;
   reg        unknown_tag_seen;
 
   // Decode
@@ -97,12 +99,14 @@ module fold_registers (
       fold_enable <= 1'b0;
       self_test_refused <= 1'b0;
       bitmap_dropped_seen <= 1'b0;
+      empty_pop_seen <= 1'b0;
       unknown_tag_seen <= 1'b0;
     end else begin
       if (write_control) begin
         fold_enable <= access_write_data[0];
       end
       self_test_refused <= refuse || (self_test_refused && !(write_status && access_write_data[8]));
+      empty_pop_seen <= empty_pop || (empty_pop_seen && !(write_status && access_write_data[9]));
       bitmap_dropped_seen <= bitmap_dropped || (bitmap_dropped_seen && !(write_status && access_write_data[10]));
       unknown_tag_seen <= unknown_tag_unit || (unknown_tag_seen && !(write_status && access_write_data[11]));
     end
@@ -154,7 +158,7 @@ module fold_registers (
   wire [31:0] status = {20'd0,
                         unknown_tag_seen,
                         bitmap_dropped_seen,
-                        1'b0,
+                        empty_pop_seen,
                         self_test_refused,
                         3'd0,
                         group_open,
