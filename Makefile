@@ -371,6 +371,12 @@ em-check: $(FINAL_DEF) checks/em_check.tcl checks/em_judge.py signoff/power_sour
 b0-em-check:
 	$(MAKE) --no-print-directory em-check FINAL_DEF=$(B0_VIEWS_DEF) EM_DIR=$(BUILD)/b0/em
 
+# Workload power by group, read from a sign-off run's power check
+POWER_RUN ?= $(BUILD)/signoff/fold_engine
+.PHONY: power-breakdown
+power-breakdown: $(KIT_FILES)
+	python3 checks/power_breakdown.py $(POWER_RUN) $(foreach sram,$(SRAMS),--liberty $(KIT)/$(sram)_TT_1p8V_25C.lib)
+
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim b0-reset-sim b0-slew-check em-check b0-em-check
 own-checks:
