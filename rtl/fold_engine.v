@@ -134,6 +134,7 @@ module fold_engine #(
 
   fold_sram_512x32 #(.PORT1_USED(0)) u_heap_bank0 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (heap_bank0_enable),
     .port0_write       (heap_bank0_write),
     .port0_address     (heap_bank0_address),
@@ -146,11 +147,13 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   fold_sram_512x32 #(.PORT1_USED(0)) u_heap_bank1 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (heap_bank1_enable),
     .port0_write       (heap_bank1_write),
     .port0_address     (heap_bank1_address),
@@ -163,7 +166,8 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   // Bitmap banks
@@ -180,6 +184,7 @@ module fold_engine #(
 
   fold_sram_512x32 #(.PORT1_USED(0)) u_bitmap_bank0 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (bitmap_bank0_enable),
     .port0_write       (bitmap_bank0_write),
     .port0_address     (bitmap_bank0_address),
@@ -192,11 +197,13 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   fold_sram_512x32 #(.PORT1_USED(0)) u_bitmap_bank1 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (bitmap_bank1_enable),
     .port0_write       (bitmap_bank1_write),
     .port0_address     (bitmap_bank1_address),
@@ -209,7 +216,8 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   // Staging banks, bank i holds bits 32i+31:32i of each beat
@@ -223,6 +231,7 @@ module fold_engine #(
 
   fold_sram_512x32 u_stage_bank0 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (stage_write_enable),
     .port0_write       (stage_write_enable),
     .port0_address     (stage_write_address),
@@ -235,11 +244,13 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   fold_sram_512x32 u_stage_bank1 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (stage_write_enable),
     .port0_write       (stage_write_enable),
     .port0_address     (stage_write_address),
@@ -252,11 +263,13 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   fold_sram_512x32 u_stage_bank2 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (stage_write_enable),
     .port0_write       (stage_write_enable),
     .port0_address     (stage_write_address),
@@ -269,11 +282,13 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   fold_sram_512x32 u_stage_bank3 (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (stage_write_enable),
     .port0_write       (stage_write_enable),
     .port0_address     (stage_write_address),
@@ -286,7 +301,8 @@ module fold_engine #(
     .test_enable_port0 (test_enable),
     .test_write        (test_write),
     .test_address      (test_address),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   // Group map
@@ -298,6 +314,7 @@ module fold_engine #(
 
   fold_sram_256x32 u_group_map (
     .clk               (clk),
+    .rst_n             (core_rst_n),
     .port0_enable      (gmap_enable),
     .port0_write       (gmap_write),
     .port0_address     (gmap_address),
@@ -307,7 +324,8 @@ module fold_engine #(
     .test_enable_port0 (test_group_map_enable),
     .test_write        (test_write),
     .test_address      (test_address[7:0]),
-    .test_write_data   (test_write_data)
+    .test_write_data   (test_write_data),
+    .test_mode         (test_mode)
   );
 
   // Unit interconnect

@@ -3,6 +3,7 @@
 
 module fold_sram_256x32 (
   input  wire        clk,
+  input  wire        rst_n,
   input  wire        port0_enable,
   input  wire        port0_write,
   input  wire [7:0]  port0_address,
@@ -12,7 +13,8 @@ module fold_sram_256x32 (
   input  wire        test_enable_port0,
   input  wire        test_write,
   input  wire [7:0]  test_address,
-  input  wire [31:0] test_write_data
+  input  wire [31:0] test_write_data,
+  input  wire        test_mode
 );
 
   // Self-test multiplexer
@@ -21,9 +23,29 @@ module fold_sram_256x32 (
   wire [7:0]  address = test_active ? test_address : port0_address;
   wire [31:0] write_data = test_active ? test_write_data : port0_write_data;
 
+  // Port clock, open in the cycles that select the port and in the cycle after, whose edge latches it
+  // deselected, and in self-test and both test modes
+  wire port0_clock;
+  reg  port0_selected;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_selected <= 1'b0;
+    end else begin
+      port0_selected <= enable;
+    end
+  end
+
+  fold_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_enable || port0_selected || test_active),
+    .test_enable (test_mode),
+    .gated_clk   (port0_clock)
+  );
+
   // Read port 1 is unused and held deselected
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clock),
     .csb0   (!enable),
     .web0   (!write),
     .wmask0 (4'b1111),

@@ -5,6 +5,7 @@ module fold_sram_512x32 #(
   parameter PORT1_USED = 1
 ) (
   input  wire        clk,
+  input  wire        rst_n,
   input  wire        port0_enable,
   input  wire        port0_write,
   input  wire [8:0]  port0_address,
@@ -17,7 +18,8 @@ module fold_sram_512x32 #(
   input  wire        test_enable_port0,
   input  wire        test_write,
   input  wire [8:0]  test_address,
-  input  wire [31:0] test_write_data
+  input  wire [31:0] test_write_data,
+  input  wire        test_mode
 );
 
   // Self-test multiplexer
@@ -26,11 +28,56 @@ module fold_sram_512x32 #(
   wire [8:0]  address = test_active ? test_address : port0_address;
   wire [31:0] write_data = test_active ? test_write_data : port0_write_data;
 
+  // Port clocks
+  // The memory model charges a full access for every clock edge, selected or not, so each port is
+  // clocked only in the cycles that select it and in the cycle after, whose edge latches the port
+  // deselected. That keeps a port from waiting selected with its clock stopped. Self-test and both
+  // test modes keep every port clocked.
+  wire port0_clock;
+  wire port1_clock;
+  reg  port0_selected;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_selected <= 1'b0;
+    end else begin
+      port0_selected <= enable;
+    end
+  end
+
+  fold_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_enable || port0_selected || test_active),
+    .test_enable (test_mode),
+    .gated_clk   (port0_clock)
+  );
+
   // An unused read port gets no clock, so it adds no sink to the clock tree.
-  wire port1_clock = PORT1_USED ? clk : 1'b0;
+  generate
+    if (PORT1_USED) begin : g_port1
+      reg port1_selected;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port1_selected <= 1'b0;
+        end else begin
+          port1_selected <= port1_enable;
+        end
+      end
+
+      fold_clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_enable || port1_selected || test_active),
+        .test_enable (test_mode),
+        .gated_clk   (port1_clock)
+      );
+    end else begin : g_no_port1
+      assign port1_clock = 1'b0;
+    end
+  endgenerate
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clock),
     .csb0   (!enable),
     .web0   (!write),
     .wmask0 (4'b1111),
