@@ -387,6 +387,7 @@ module fold_engine #(
   fold_heap u_heap (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .hold             (hold),
     .clear            (self_test_clear),
     .cand_valid       (cand_valid),
@@ -613,6 +614,7 @@ module fold_engine #(
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .start                 (self_test_start),
+    .scan_enable           (scan_en),
     .running               (test_active),
     .done                  (self_test_done),
     .fail                  (self_test_fail),

@@ -9,6 +9,7 @@
 module fold_heap (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        hold,
   input  wire        clear,
   input  wire        cand_valid,
@@ -199,7 +200,18 @@ module fold_heap (
   end
 
   // entry registers
-  always @(posedge clk) begin
+  // Each of them loads only in a cycle that starts a pop or an insert or in a busy state, so they share
+  // one clock gate, which keeps them still while the heap is idle.
+  wire entry_clock;
+
+  fold_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (!state[IDLE] | pop_start | insert_start),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clock)
+  );
+
+  always @(posedge entry_clock) begin
     if (pop_start) begin
       pop_entry <= root;
     end

@@ -11,6 +11,7 @@ module fold_self_test (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         start,
+  input  wire         scan_enable,
   output reg          running,
   output reg          done,
   output reg  [8:0]   fail,
@@ -123,14 +124,19 @@ module fold_self_test (
   end
 
   // The read data arrives after the falling edge, so it is registered before the 32-bit compares. The
-  // register is loaded under an enable rather than a clock gate, because this unit has no scan enable
-  // for the gate and a gated register would stop the scan shift.
+  // register is loaded only in a self-test, so its clock is gated and it draws no clock power in mission.
   reg [287:0] read_register;
+  wire        read_clock;
 
-  always @(posedge clk) begin
-    if (capture) begin
-      read_register <= read_data;
-    end
+  fold_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clock)
+  );
+
+  always @(posedge read_clock) begin
+    read_register <= read_data;
   end
 
   wire [31:0] expected = {32{expect_ones}};
