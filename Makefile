@@ -19,6 +19,9 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIBS)/sky130_sram_macros/lib/$(sram)_TT_1
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
+# C0 bench and its design description
+include tb/c0.mk
+
 # A stage reruns only when the content of its inputs changes. Each stage has a key file that holds the
 # hashes of its inputs and is rewritten only when they differ, so its date moves with the content alone.
 define write_key
@@ -268,15 +271,10 @@ VIEW_FILES := fold_engine.gds fold_engine.lef fold_engine.v \
   $(foreach corner,$(VIEW_CORNERS),fold_engine_$(corner).lib fold_engine_rc$(VIEW_RC_$(corner)).spef) \
   $(foreach mode,$(VIEW_MODES),fold_engine_$(mode).sdc)
 
-# Layout of each revision
-# B0's names are those that the B0 build writes. Give other files on the command line to take the
-# views of another layout.
-A0_VIEWS_DEF := $(FINAL_DEF)
-A0_VIEWS_NETLIST := $(FINAL_NETLIST)
-A0_VIEWS_GDS := $(FINAL_GDS)
-B0_VIEWS_DEF := $(BUILD)/b0/fold_engine_final.def
-B0_VIEWS_NETLIST := $(BUILD)/b0/fold_engine_final.v
-B0_VIEWS_GDS := $(BUILD)/b0/fold_engine.gds
+# Layout of the revision. Give other files on the command line to take the views of another layout.
+C0_VIEWS_DEF := $(FINAL_DEF)
+C0_VIEWS_NETLIST := $(FINAL_NETLIST)
+C0_VIEWS_GDS := $(FINAL_GDS)
 
 # One session: $(1) DEF, $(2) settings, $(3) log
 define view_session
@@ -315,16 +313,15 @@ views-$(1): $(addprefix $(VIEWS)/$(1)/,$(VIEW_FILES))
 	grep -h '^corner\|^worst slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/$(1)_$(corner).log)
 endef
 
-$(eval $(call revision_views,a0,$(A0_VIEWS_DEF),$(A0_VIEWS_NETLIST),$(A0_VIEWS_GDS)))
-$(eval $(call revision_views,b0,$(B0_VIEWS_DEF),$(B0_VIEWS_NETLIST),$(B0_VIEWS_GDS)))
+$(eval $(call revision_views,c0,$(C0_VIEWS_DEF),$(C0_VIEWS_NETLIST),$(C0_VIEWS_GDS)))
 
-views: views-a0 views-b0
+views: views-c0
 
 # Checks
 # The early run reads the database after the clock tree, because the channel rows and their taps are out
 # while cells are placed.
-early: $(CTS_DEF)
-	signoff run signoff/fold_engine.toml --early $(CTS_DEF) --out $(BUILD)/signoff/early
+early: $(CTS_DEF) $(C0)/design.json
+	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff/early
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/eq/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL)
@@ -366,19 +363,14 @@ em-check: $(FINAL_DEF) checks/em_check.tcl checks/em_judge.py signoff/power_sour
 	python3 checks/em_judge.py $(TECH_LEF) $(EM_DIR) > $(EM_DIR)/em_judge.log 2>&1; status=$$?; \
 	  cat $(EM_DIR)/em_judge.log; exit $$status
 
-# B0 keeps A0's grid; its spares add a little power.
-.PHONY: b0-em-check
-b0-em-check:
-	$(MAKE) --no-print-directory em-check FINAL_DEF=$(B0_VIEWS_DEF) EM_DIR=$(BUILD)/b0/em
-
 # Workload power by group, read from a sign-off run's power check
-POWER_RUN ?= $(BUILD)/signoff/fold_engine
+POWER_RUN ?= $(BUILD)/signoff/fold_engine_c0
 .PHONY: power-breakdown
 power-breakdown: $(KIT_FILES)
 	python3 checks/power_breakdown.py $(POWER_RUN) $(foreach sram,$(SRAMS),--liberty $(KIT)/$(sram)_TT_1p8V_25C.lib)
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim b0-reset-sim b0-slew-check em-check b0-em-check
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -394,13 +386,10 @@ POWER_SOURCES := signoff/power_sources.toml
 power-sources: $(FINAL_DEF) flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
 
-# Both revisions: A0 to GDS, B0 from it by both ECO scripts (with its proofs, XOR and spare report), then
-# the whole sign-off of each, one at a time, and the own checks
-signoff: $(FINAL_DEF) power-sources
+# C0 to GDS, its whole sign-off and the own checks
+signoff: $(FINAL_DEF) power-sources $(C0)/design.json
 	@status=0; \
-	$(MAKE) --no-print-directory b0 || status=1; \
-	signoff run signoff/fold_engine.toml --out $(BUILD)/signoff/fold_engine || status=1; \
-	signoff run signoff/fold_engine_b0.toml --out $(BUILD)/signoff/fold_engine_b0 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/fold_engine_c0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -409,8 +398,8 @@ signoff: $(FINAL_DEF) power-sources
 CI_STEPS := signoff-front synth place cts equiv-place early floorplan-check
 AFTER_PLACE := cts equiv-place early floorplan-check
 .PHONY: signoff-front floorplan-check
-signoff-front:
-	signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_front
+signoff-front: $(C0)/design.json
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_front
 
 # The floorplan check reads the placed DEF and the top routing layer of the flow's settings.
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
@@ -437,9 +426,6 @@ clean:
 
 FORCE:
 
-# Trial of B0 change (a) on the routed layout
-include eco/b0_trial.mk
-
 # Record queue invariant, which makes the two surviving mutants of the destination stream harmless
 .PHONY: mutant-proof
 mutant-proof:
@@ -448,9 +434,6 @@ mutant-proof:
 
 # Spare cover floor of a placed layout
 include flow/least_cover.mk
-
-# B0 RTL with both changes, and the testbench on it
-include eco/b0.mk
 
 # Global route of the placed design, to judge a floorplan: make trial-route
 TRIAL_DIR := $(BUILD)/flow/trial
@@ -474,11 +457,3 @@ unit-placement: $(PLACED_DEF) $(PLACED_NETLIST) flow/scripts/unit_nets.py flow/s
 	  $(if $(filter --region%,$(UNIT_PLACEMENT_OPTIONS)),--congestion $(TRIAL_DIR)/congestion.rpt) \
 	  --picture $(BUILD)/flow/unit_placement.png $(UNIT_PLACEMENT_OPTIONS)
 
-# Base layer XOR
-include checks/xor.mk
-
-# Four-state reset simulation of the B0 netlist
-.PHONY: b0-reset-sim
-b0-reset-sim: $(B0_FINAL_NETLIST)
-	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(B0_FINAL_NETLIST) \
-	  RESET_SIM_LOG=$(BUILD)/reset_sim/b0_final.log

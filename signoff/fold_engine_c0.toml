@@ -1,45 +1,21 @@
 include = ["signoff/fold_engine.limits.toml", "signoff/power_sources.toml"]
-name = "fold_engine_b0"
-design = "$b0/design.json"
+name = "fold_engine_c0"
+design = "$c0/design.json"
 
-# Folders of the A0 layout and of the B0 build (make b0 writes the design description too)
+# The C0 bench folder holds the locked testbench and model with B0's bench patch, and the design
+# description that names them (make c0-design).
 [vars]
-a0 = "build/flow"
-b0 = "build/b0"
+c0 = "build/c0"
 
 [files]
-synth = "$b0/synth/fold_engine.v"
-def = "$b0/fold_engine_final.def"
-gds = "$b0/fold_engine.gds"
+synth = "build/synth/fold_engine.v"
+def = "build/flow/fold_engine_final.def"
+gds = "build/flow/fold_engine.gds"
 
-# Metal-only respin
-# Every routing layer may carry the changed nets, so no layer is held whole. The ECO route holds
-# every other wire, the clock nets' included, and fails on any difference from A0.
-[frozen]
-start = "$a0/fold_engine_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "B0 wires spare cells of A0 in metal and via layers from mcon up; the cells, their places and the clock tree stay as in A0"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The bench may have twelve runs, so the two that neither change touches run here.
+# The bench may have twelve runs, so the two that B0's bench leaves out run here.
 [[extra_bench]]
 top = "fold_engine_tb"
-files = ["$b0/model/fold_model.sv", "$b0/tb/fold_engine_tb.sv"]
+files = ["$c0/model/fold_model.sv", "$c0/tb/fold_engine_tb.sv"]
 defines = ["FOLD_REVISION_B0"]
 timescale = "1ns/1ps"
 plusargs = ["+test=passthrough", "+test=group_map +seed=2"]
