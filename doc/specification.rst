@@ -9,7 +9,8 @@ one map-update record per unit. Beside this, the buffer manager's 290-bit write-
 from west to east through two register stages.
 
 The block is built in sky130hd at 75 MHz as one flat level, ``fold_engine``. A0 is the first tape-out.
-B0 is a metal-only respin of A0 that carries two changes through spare cells. What the block shows at its
+B0 is a metal-only respin of A0 that carries two changes through spare cells. C0 is a full-layer revision
+that takes B0's changes into the RTL and gates each memory port's clock, to save power. What the block shows at its
 ports and registers is given in the interface description, which is part of this specification.
 
 Units
@@ -65,8 +66,9 @@ Units
      - Two register stages for the 290-bit bus, no reset.
 
 Every kit cell that the RTL names sits in a wrapper: ``fold_sram_512x32`` and ``fold_sram_256x32`` (macro
-instance ``u_macro`` with the self-test multiplexer), ``fold_clock_gate`` (sky130_fd_sc_hd__sdlclkp with its
-test enable on scan_en), ``fold_synchronizer`` and ``fold_reset_synchronizer``.
+instance ``u_macro`` with the self-test multiplexer and, from C0, the port clock gates), ``fold_clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``fold_synchronizer`` and ``fold_reset_synchronizer``. The register clock gates
+take scan_en as their test enable, and the memory port clock gates take test_mode.
 
 Normal operation
 ----------------
@@ -186,9 +188,10 @@ One heap level takes two cycles on port 0 of both banks. In the read cycle the p
 and both children are registered at its end. In the compare cycle the sinking entry and both children are
 compared, the child is selected, and the next address is chosen between two addresses formed in the cycle
 before, while port 0 writes the entry promoted at the level before. This cannot be pipelined, because the
-next address depends on the compare. The path from the child registers through the compare to the macro
-address pins must keep 6 ns of setup slack at ss after routing. B0 adds a 15-bit equality and a 4-bit age
-compare to it from spare cells about 75 um apart, which the design review puts at about 3.8 ns.
+next address depends on the compare. In A0 the path from the child registers through the compare to the
+macro address pins had to keep 6 ns of setup slack at ss after routing, because B0 adds a 15-bit equality
+and a 4-bit age compare to it from spare cells about 75 um apart, which the design review puts at about
+3.8 ns. C0 has the tie-break in its RTL and keeps at least B0's 4 ns on the path.
 
 Port budgets
 ------------
@@ -291,7 +294,8 @@ floorplan description. The clk pin sits at the centre of the north edge. One tre
 the 13 used macro clock pins, balanced with the registers, because the heap loop and the staging reads start
 at a macro clock pin. The pclk tree serves only the APB slave. Clock gates (sky130_fd_sc_hd__sdlclkp) sit on
 every tag-table entry, on the data of both pass-through stages, and on the return, destination and bitmap
-data registers.
+data registers, and from C0 on every used memory port, the self-test read register and the heap's entry
+registers.
 
 Test
 ----
@@ -357,6 +361,42 @@ change added (``eco/spare_buffers.tcl``). The B0 build then reports every change
 load on its estimate and on the routed B0's extracted wires (``eco/b0_estimate_report.tcl``), and the B0
 slew check fails when a changed net passes 0.75 ns there. It failed on b0-3, whose idle term read
 0.7609 ns, and passes on b0-4, whose worst changed net reads 0.6617 ns.
+
+C0
+--
+
+C0 is built from the RTL with both of B0's changes, as the ECO patches give them, so it behaves as B0 at
+every port and register and is judged by B0's bench. Pins, clocks, memories, floorplan and budgets are
+those of A0.
+
+The memory model charges the same energy for every clock edge, whether the port is selected or not, and
+most cycles select no heap, bitmap or group-map bank. So in C0 each used memory port has its own clock gate
+in the memory wrapper (``u_port0_gate``, and ``g_port1.u_port1_gate`` on the staging banks' read port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - A used port is clocked
+   * - ``func``, self-test idle
+     - in the cycles in which its enable selects it (csb low at the rising edge), and once more in the
+       cycle after the last of them, whose edge latches the port deselected
+   * - ``func``, self-test running
+     - in every cycle, as in A0
+   * - ``shift`` and ``capture`` (test_mode high)
+     - in every clock pulse, as in A0
+
+The gate's enable is the port's own enable ORed with the self-test's running flag and with a register of
+the port's selection in the cycle before, and its test enable is test_mode. The trailing edge keeps a port
+from waiting selected with its clock stopped, which the memory was not characterized for. A clock edge
+that the gate removes finds csb high in A0 as well, so the memory contents and the read data that the logic
+uses are the same. Read data that A0's model turns unknown after an unselected edge keeps its value while
+the port has no edge. The unused read ports of the heap, bitmap and group-map banks stay without a clock.
+
+Two register groups that load only now and then get a clock gate of their own, with scan_en as the test
+enable: the self-test's 288-bit read register, which loads in the capture cycle of a self-test read, and
+the heap's entry registers (root, sinking entry, both children, parent and pop entry), which load only in a
+cycle that starts a pop or an insert or while the heap is busy.
 
 Verification
 ------------
