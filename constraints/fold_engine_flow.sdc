@@ -27,9 +27,9 @@ set_input_delay {*}$core_outside -max $scan_budget [get_ports {test_mode scan_en
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 
 # Heap compare reserve
-# The sibling compare must keep 6 ns of setup slack after routing, because the B0 tie-break is added to
-# it later from spare cells without resizing. Bounding the path to 13.333 - 6 ns here makes synthesis
-# and repair build it for speed. It tightens the mission timing and relaxes nothing.
+# The sibling compare is the one loop that cannot be pipelined. C0 keeps at least the 4 ns of setup slack
+# that B0 had on it after its tie-break, so bounding the path to 13.333 - 4 ns here makes synthesis and
+# repair build it for speed. It tightens the mission timing and relaxes nothing.
 set heap_compare_start [get_cells {u_heap.left_child* u_heap.right_child* u_heap.sinking*}]
 set heap_compare_end [get_pins {u_heap_bank0.u_macro/addr0* u_heap_bank1.u_macro/addr0*}]
-set_max_delay 7.333 -from $heap_compare_start -to $heap_compare_end
+set_max_delay 9.333 -from $heap_compare_start -to $heap_compare_end

@@ -135,14 +135,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Band fences
 # The registers and the self-test have no pins of their own. They are fenced into the middle of
-# the band, and the fence is sized at 45% density, as the placer's target, so that the band keeps room for the pass-through
-# bits and the map-update assembly. The tag table stays out of the fence: synthesis keeps no unit
+# the band, so that the band keeps room for the pass-through bits and the map-update assembly. The
+# fence is sized at 38% density of their cells. In A0 that was 45%, the placer's target, but C0's
+# self-test lost the 288 load multiplexers of its read register and kept the 288 read-data nets into
+# the fence, and the fence at 45% (120 um) overflowed global routing at its east side. At 38% it has
+# A0's width of about 142 um. The tag table stays out of the fence: synthesis keeps no unit
 # name on its lookup multiplexer, which the placer then pulls south, so a fenced table sent every
 # entry bit across the south pocket's mouth and overflowed global routing.
 set band_bottom [expr {$south_top + $halo}]
 set band_top [expr {$north_row - $halo}]
 set band_height [expr {$band_top - $band_bottom}]
-set fence_density 0.45
+set fence_density 0.38
 
 set members {}
 set member_area 0.0
