@@ -369,8 +369,26 @@ POWER_RUN ?= $(BUILD)/signoff/fold_engine_c0
 power-breakdown: $(KIT_FILES)
 	python3 checks/power_breakdown.py $(POWER_RUN) $(foreach sram,$(SRAMS),--liberty $(KIT)/$(sram)_TT_1p8V_25C.lib)
 
+# Memory derates: the cells beside the memories at each corner, against the electrical constraints
+DERATE_DIR := $(BUILD)/memory_derate
+DERATE_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
+DERATE_RC_tt_025C_1v80 := nom
+DERATE_RC_ss_100C_1v60 := max
+DERATE_RC_ff_n40C_1v95 := min
+$(DERATE_DIR)/%.tsv: $(FINAL_DEF) checks/memory_derate.tcl $(CONSTRAINTS) $(KIT_FILES)
+	@mkdir -p $(@D)
+	DERATE_CORNER=$* DERATE_LAYOUT=$(abspath $(FINAL_DEF)) DERATE_LEFS="$(LAYOUT_LEFS)" DERATE_LIBS="$(VIEW_LIBS_$*)" \
+	  DERATE_SDC=$(abspath constraints/fold_engine_func.sdc) DERATE_RC_RULES=$(RC_RULES).$(DERATE_RC_$*).calibre \
+	  DERATE_ARCS=$(abspath $@) $(PNR_BATCH) checks/memory_derate.tcl > $(DERATE_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(DERATE_DIR)/$*.log; exit 1; }
+
+.PHONY: memory-derate
+memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) checks/memory_derate.py
+	python3 checks/memory_derate.py constraints/fold_engine_electrical.sdc \
+	  $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv)
+
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches memory-derate
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
