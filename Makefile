@@ -388,7 +388,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 	  $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv)
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches memory-derate
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches issuer-lookup-bench memory-derate
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \

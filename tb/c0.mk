@@ -58,3 +58,6 @@ c0-rtl-sim: $(C0)/patched $(C0)/design.json
 
 # Own benches of the memory clocks
 -include tb/memory_clocks.mk
+
+# Own bench of the issuer's tag lookup, which kills a mutant that the bench leaves
+include tb/issuer_lookup.mk
