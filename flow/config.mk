@@ -69,6 +69,7 @@ export POST_CTS_TCL = $(SCRIPTS)/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing
+export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 # The first route is still taking overflow down when the stock 30 rounds of rip-up and reroute end (47
 # tracks to 20 over its last seven rounds on route-7). With 100 rounds it ends at 9, and the incremental
 # routes after the repairs then clear the rest (run route-8).

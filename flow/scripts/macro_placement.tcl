@@ -136,16 +136,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Band fences
 # The registers and the self-test have no pins of their own. They are fenced into the middle of
 # the band, so that the band keeps room for the pass-through bits and the map-update assembly. The
-# fence is sized at 38% density of their cells. In A0 that was 45%, the placer's target, but C0's
-# self-test lost the 288 load multiplexers of its read register and kept the 288 read-data nets into
-# the fence, and the fence at 45% (120 um) overflowed global routing at its east side. At 38% it has
-# A0's width of about 142 um. The tag table stays out of the fence: synthesis keeps no unit
+# fence also takes the logic that feeds only those units' cells, such as the counters' incrementers
+# and the read multiplexer, which synthesis leaves without a unit name. Left outside, that logic sat at
+# the fence's east side with every counter bit's nets across the fence edge, and in C0 the last global
+# route kept 1 to 3 edges over capacity there. The fence is sized at 45% density, as the placer's
+# target. The tag table stays out of the fence: synthesis keeps no unit
 # name on its lookup multiplexer, which the placer then pulls south, so a fenced table sent every
 # entry bit across the south pocket's mouth and overflowed global routing.
 set band_bottom [expr {$south_top + $halo}]
 set band_top [expr {$north_row - $halo}]
 set band_height [expr {$band_top - $band_bottom}]
-set fence_density 0.38
+set fence_density 0.45
 
 set members {}
 set member_area 0.0
@@ -162,6 +163,47 @@ foreach pattern {{u_registers[./]} {u_self_test[./]}} {
     }
     puts "macro_placement: $count cells match $pattern for the band fence"
 }
+
+# Logic whose every load is in the fence joins it, cone by cone.
+set in_fence [dict create]
+foreach inst $members {
+    dict set in_fence [$inst getName] 1
+}
+set absorbed 0
+for {set pass 0} {$pass < 16} {incr pass} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $in_fence [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm isOutputSignal] == 0} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] > 0} {
+                set outside 1
+                break
+            }
+            foreach load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT"} continue
+                incr loads
+                if {![dict exists $in_fence [[$load getInst] getName]]} {
+                    set outside 1
+                    break
+                }
+            }
+        }
+        if {$outside || $loads == 0} continue
+        dict set in_fence [$inst getName] 1
+        lappend members $inst
+        set master [$inst getMaster]
+        set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr added
+    }
+    incr absorbed $added
+    if {$added == 0} break
+}
+puts "macro_placement: $absorbed logic cells join the band fence"
 
 # One fence for both units
 set fence_width [expr {min($member_area / $fence_density / $band_height, $pocket)}]
