@@ -82,6 +82,9 @@ synth-units: $(SYNTH_DIR)/units/cells.rpt
 FLOW_DIR := $(abspath $(BUILD)/flow)
 export FOLD_BUILD := $(abspath $(BUILD))
 RESULTS := $(FLOW_DIR)/results/sky130hd/fold_engine/base
+
+# Solver environment of the spare cover
+include flow/least_cover.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) YOSYS_EXE=/bin/false
 # Floorplan: rows (two macro rows of turned banks, the group map in the south pocket), compact (the same
@@ -100,7 +103,7 @@ OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_are
   $(if $(filter compact,$(FOLD_FLOORPLAN)),-layout compact $(if $(MAP_MOUTH),-map_mouth $(MAP_MOUTH))) \
   $(if $(filter rows,$(FOLD_FLOORPLAN)),$(if $(MAP_COLUMN),-map_column $(MAP_COLUMN))) \
   $(if $(filter grid,$(FOLD_FLOORPLAN)),,-channel $(FOLD_BANK_CHANNEL))
-PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl least_spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl) flow/least_cover.mk
 
 # Outline from the synthesized area
 $(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
@@ -129,7 +132,7 @@ $(BUILD)/flow/place.key: FORCE $(BUILD)/flow/floorplan.odb
 
 PLACED_DEF := $(BUILD)/flow/fold_engine_placed.def
 PLACED_NETLIST := $(BUILD)/flow/fold_engine_placed.v
-$(BUILD)/flow/place.odb: $(BUILD)/flow/place.key
+$(BUILD)/flow/place.odb: $(BUILD)/flow/place.key | $(LEAST_COVER_READY)
 	rm -f $(RESULTS)/3_*
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	cd $(BUILD)/flow && PLACED_ODB=$(RESULTS)/3_5_place_dp.odb FOLD_FLOW_SDC=$(abspath constraints/fold_engine_flow.sdc) \
@@ -450,8 +453,6 @@ mutant-proof:
 	$(MAKE) --no-print-directory -f checks/mutants/proof.mk mutant_proof MUTANT_PROOF_DIR=$(BUILD)/mutant_proof
 
 
-# Spare cover floor of a placed layout
-include flow/least_cover.mk
 
 # Global route of the placed design, to judge a floorplan: make trial-route
 TRIAL_DIR := $(BUILD)/flow/trial

@@ -4,20 +4,11 @@
 #     openroad -exit -no_init checks/spare_check.tcl
 #
 # LAYOUT may also be an .odb written by the same program. Distances are Euclidean, from the
-# centre of a logic cell to the mean of the centres of a group's cells. A register group's
-# centroid that falls on a macro is moved to the macro's nearest edge. With SPARE_CHECK_USED=FILE
+# centre of a logic cell to the mean of the centres of a group's cells. With SPARE_CHECK_USED=FILE
 # the spare cells in use are written to FILE, one line each: instance, cell and group.
 
 set share_range {1.5 2.5}
 set logic_reach 150.0
-set heap_reach 75.0
-set heap_groups 16
-set status_reach 150.0
-set status_groups 2
-
-# The status register has no register of that name: its bits are the sticky
-# write-one-to-clear flags (bitmap_dropped_seen, unknown_tag_seen, self_test_refused).
-set status_pattern {^u_registers[./].*(status|_seen|_refused)}
 
 if {[info exists ::env(SPARE_CHECK_SHARE_RANGE)]} {
   set share_range $::env(SPARE_CHECK_SHARE_RANGE)
@@ -101,8 +92,6 @@ set expected {
 set members [dict create]
 set logic_cells {}
 set instance_count 0
-set heap_compare {}
-set status_register {}
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -126,13 +115,6 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend logic_cells [check_center $inst]
-  set register [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
-  if {$register && [regexp {^u_heap[./].*(left|right)_child} $name]} {
-    lappend heap_compare [check_center $inst]
-  }
-  if {$register && [regexp $status_pattern $name]} {
-    lappend status_register [check_center $inst]
-  }
 }
 
 # An unlegalized layout can hold cells over a macro. They are taken at the macro edge,
@@ -225,39 +207,6 @@ if {$farthest > $logic_reach} {
   lappend misses [format "logic cell at (%.1f, %.1f) is %.1f um from a complete group" {*}$farthest_cell $farthest]
 }
 
-proc groups_near {points reach} {
-  upvar complete complete
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  lassign [off_macros [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]] x y
-  set count 0
-  foreach group $complete {
-    if {hypot($x - [lindex $group 1], $y - [lindex $group 2]) <= $reach} {
-      incr count
-    }
-  }
-  return [list $count $x $y]
-}
-
-if {[llength $heap_compare] == 0} {
-  fail "no u_heap left_child or right_child register"
-}
-if {[llength $status_register] == 0} {
-  fail "no u_registers status bit"
-}
-lassign [groups_near $heap_compare $heap_reach] heap_count heap_x heap_y
-lassign [groups_near $status_register $status_reach] status_count status_x status_y
-if {$heap_count < $heap_groups} {
-  lappend misses "$heap_count complete groups within $heap_reach um of the heap compare, $heap_groups needed"
-}
-if {$status_count < $status_groups} {
-  lappend misses "$status_count complete groups within $status_reach um of the status register, $status_groups needed"
-}
-
 # Report
 puts [format "%-44s %10s" "spare figure" "value"]
 puts [format "%-44s %10d" "complete groups" $group_count]
@@ -268,9 +217,9 @@ puts [format "%-44s %10d" "logic cells" [llength $logic_cells]]
 puts [format "%-44s %9.2f%%" "logic cells within $logic_reach um of a group" [expr {100.0 * $covered / [llength $logic_cells]}]]
 puts [format "%-44s %7.1f um" "farthest logic cell from a group" $farthest]
 puts [format "%-44s %10d" "spare cells in use" [llength $used_cells]]
-puts [format "%-44s %10d" "groups within $heap_reach um of heap compare" $heap_count]
-puts [format "%-44s %10d" "groups within $status_reach um of status" $status_count]
-puts [format "heap compare at (%.1f, %.1f), status register at (%.1f, %.1f)" $heap_x $heap_y $status_x $status_y]
+if {$farthest_cell ne ""} {
+  puts [format "farthest logic cell at (%.1f, %.1f)" {*}$farthest_cell]
+}
 
 # Spare cells in use, for the report of a change
 if {[info exists ::env(SPARE_CHECK_USED)]} {

@@ -279,6 +279,11 @@ setup slack at ss after routing (run route-4), and the testbench reaches 100% of
 branches. From here on, an RTL change needs a reason from a report, a review finding or a failing test,
 and is recorded with it in the runs table.
 
+C0's RTL is frozen at commit ec643f3, after its first full pass (run c0-trial: routed, the whole sign-off
+and 73.2 mW on the workload). It has 13,303 synthesized cells, 120 more than A0's: B0's two changes, the 13
+memory port gates with their trailing-edge registers, and the two register gates, less the self-test
+read register's 288 load multiplexers.
+
 The frozen netlist places at 295,782 um2 of standard cells, with scan flops, spares, repair buffers and
 taps (floorplan check on run route-4). At 45%, that needs 657,293 um2 of placeable area. The macros with
 their halos take 2,664,108 um2 and the channels 128,487 um2, so the 45% core is 3,449,888 um2, which is
@@ -308,16 +313,16 @@ stitched.
 
 Spare groups hold a NAND2, NOR2, AOI21, MUX2, XOR2, inverter, buffer and two sky130_fd_sc_hd__sdfrtp_1
 flops, about 2% of all instances. The buffer is a buf_4, so that a metal-only change can drive a long
-branch; the other gates are single-strength. The groups are placed after global placement on a grid that
-leaves no logic cell farther than 150 um from a complete group, with at least 16 complete groups within
-75 um of the heap's sibling compare and at least 2 within 150 um of the status register. The spare flops
-are on clock leaves and in the chains from A0 on. The placement script first puts a group within 30 um of
-each of the 38 child registers that B0's tie-break reads (key bits 0 to 14, age bits 16 to 19), then adds
-groups about the compare until 16 lie within 70 um of it, and then covers samples of every row, taken
-every third row 8 um apart, so that the cells that the clock tree and repair add later are reached as
-well: a greedy cover with pruning and pair replacement (``flow/scripts/spare_cover.py``) at a reach of
-140 um. Groups of four rows fill the 30 um edge strips, and the channel rows are back when the groups are
-placed.
+branch; the other gates are single-strength. The groups are placed after global placement, and the spare flops
+are on clock leaves and in the chains from A0 on. In A0 and B0 the placement also kept at least 16
+complete groups within 75 um of the heap's sibling compare and 2 within 150 um of the status register, for
+B0's changes, and covered samples of every row greedily at a reach of 140 um, which came to 99 groups
+(3.45%). C0 has those changes in its RTL, so its groups are the least cover of every row. Candidate sites
+are windows of about 60 um on every 20th row, and the solver (``flow/scripts/least_spare_cover.py``, an
+integer program) picks the fewest sites that leave no point of any row farther than 148.5 um from a group's
+centre. Every row point counts, so the cells that the clock tree and repair add later are reached as well,
+and the solver must prove its answer optimal or the placement stops. The groups are fixed once placed.
+Groups of four rows fill the 30 um edge strips, and the channel rows are back when the groups are placed.
 
 B0
 --
