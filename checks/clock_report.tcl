@@ -170,16 +170,17 @@ if {$buffers == 0 || $port_loads > 20} {
 }
 
 # Heap sibling compare
-# Its setup slack against the period is reported here. The flow bounds it 4 ns inside the period, which
-# the build does not require.
+# The flow bounds the compare 4 ns inside the period, so its slack against that bound plus 4 ns is the
+# setup slack against the period. The figure is reported here, and the build goes on without it.
 set siblings [get_cells -filter "is_sequential" {u_heap.left_child* u_heap.right_child* u_heap.sinking*}]
 set heap_addresses [get_pins {u_heap_bank0.u_macro/addr0* u_heap_bank1.u_macro/addr0*}]
 set heap_path [find_timing_paths -from $siblings -to $heap_addresses -path_delay max]
 if {[llength $heap_path] != 1} {
   fault "no timed path from the heap's sibling registers to the heap bank addresses"
 } else {
-  puts [format "heap compare: %.3f ns of setup slack, to %s" \
-    [get_property $heap_path slack] [get_full_name [get_property $heap_path endpoint]]]
+  set heap_slack [get_property $heap_path slack]
+  puts [format "heap compare: %.3f ns against the flow's bound, %.3f ns of setup slack against the period, to %s" \
+    $heap_slack [expr {$heap_slack + 4.0}] [get_full_name [get_property $heap_path endpoint]]]
 }
 
 report_worst_slack -max -digits 3
