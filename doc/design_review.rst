@@ -338,3 +338,114 @@ of die for each um of pocket, and the least mouths of 329 and 230 um.
      - low
      - Say so, and keep the die-area goal listed as missed.
      - Floorplan description, "Width and height"; the die-area row of the pending list
+
+Revision C0
+-----------
+
+Before the first C0 run, a reviewer who had no part in C0 got the requirements and C0's plan (B0's
+changes in the RTL, a clock gate on every used memory port, register gating where the power breakdown
+shows it, spares by least cover, memory derates by corner) and tried to break it in mission mode,
+self-test, shift and capture, core reset and the pclk crossing. Rows C1 to C15 are its cases, each with
+what C0 does about it and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - C1
+     - A gate enable taken from a functional enable that disagrees with the macro's csb drops an access
+       edge, and the held read data hides it where A0's model showed an unknown.
+     - high
+     - The gate takes the same port enable that forms csb, ORed with the self-test flag, so a selected
+       cycle always has its edge.
+     - ``make memory-clock-benches`` (mission: edges equal to selected and trailing cycles on all 13
+       pins; mutant ``read_on_write_enable`` caught)
+   * - C2
+     - The gate's latch closes at its own clock pin, ahead of the macro pin by the gate's delay, so an
+       enable from the heap compare or from an input port has less time than the address.
+     - high
+     - The gate's setup check is timed by the sign-off at every corner like any other path.
+     - Sign-off slack of c0-13, every mode and corner
+   * - C3
+     - The tree may balance the gate's input, leaving the macro pin late by the gate's delay, and the
+       balancing script mends only early pins.
+     - high
+     - The clock report lists every macro clock pin against the registers' mean at both corners.
+     - Clock report of c0-13 at both corners (memory pins -0.224 to +0.122 ns from the registers' mean at
+       ss, extracted); sign-off setup of c0-13
+   * - C4
+     - At ff a gate clocked after the register that launches its enable may take the next cycle's
+       enable.
+     - high
+     - The gate's hold check is timed by the sign-off, with the flow's 0.15 ns hold margin.
+     - Sign-off hold of c0-13 at every corner
+   * - C5
+     - A self-test flag that rises after the first March access or falls before the last drops an edge.
+     - high
+     - The flag is the self-test's running register, which also selects the test port, so every test
+       access has it.
+     - ``make memory-clock-benches`` (self_test: every pin clocked in every test cycle; mutants
+       ``no_test_flag`` and ``test_selects_only`` caught), ``+test=self_test``
+   * - C6
+     - In test mode the gates are forced open and in self-test the flag forces them open, so a stuck
+       gate enable escapes both, and the staging read port is never self-tested.
+     - high
+     - Not closed. The gate enables are observed only in mission mode. This is listed as a weakness.
+     - none
+   * - C7
+     - A register gate built from a workload breakdown can miss a rare load (a self-test clear, a
+       sticky bit's set or clear).
+     - medium
+     - Only the self-test read register and the heap's entry registers are gated, each on a condition
+       that contains every load of the RTL. Status, counters and handshake flops are not gated.
+     - The bench (14 runs, ``self_test``, ``heap``, ``empty_pop``, ``registers``); sign-off equivalence
+       of the final netlist with the RTL
+   * - C8
+     - Nothing shows C0 equal to B0, and B0's bench cannot see the gates.
+     - medium
+     - C0 runs B0's bench, and the memory clock benches count edges, which fails on a gate stuck open
+       (mutant ``ungated``) as well as on a dropped edge. No formal proof of C0 against B0 was run.
+     - ``make memory-clock-benches``, ``make memory-clock-benches-negative``
+   * - C9
+     - Scan insertion could tie the memory gates' test enable to scan_en, which capture mode would show.
+     - medium
+     - Scan is swapped and stitched by the project's scripts, which touch no gate.
+     - ``make memory-clock-benches`` (scan: every pin clocked on every capture pulse, on the RTL)
+   * - C10
+     - A fast-corner factor on the memories' check arcs scales the hold requirement down.
+     - medium
+     - The memories' hold times are negative (-0.056 ns), so the factor of 0.45 tightens them.
+     - ``make memory-derate`` on c0-13; sign-off hold
+   * - C11
+     - The saving rests on a model that charges an unselected edge like an access.
+     - medium
+     - Stated in the README and the integration notes: the figure is the model's.
+     - Power breakdown of route-8 and c0-13 (integration notes, Power)
+   * - C12
+     - A least cover at placement misses cells added later, and a spare flop on a gated leaf would not
+       capture every cycle.
+     - medium
+     - The spare check runs on the final layout, over every logic cell.
+     - ``make spare-check`` on c0-13 (every logic cell within 150 um)
+   * - C13
+     - A core reset at a clock edge can give a runt memory clock, and the four-state simulation can show
+       an unknown gated clock.
+     - low
+     - The trailing-edge registers take the core reset, so no gate enable is unknown after reset.
+     - ``make memory-clock-benches`` (reset, four states); ``make reset-sim`` on the final netlist
+   * - C14
+     - With the gate closing right after an access, a port waits selected with its clock stopped for
+       thousands of cycles.
+     - low
+     - Each gate stays open one cycle more, whose edge latches the port deselected.
+     - ``make memory-clock-benches`` (mission; mutant ``no_trailing_edge`` caught)
+   * - C15
+     - Gated result registers could let an APB poll see DONE ahead of the last FAIL bit.
+     - low
+     - No self-test result or handshake register is gated.
+     - Sign-off crossings of c0-13; ``+test=self_test``

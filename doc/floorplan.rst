@@ -291,10 +291,17 @@ went to the channel mouths, up to 200 um from the pins, and left about 200 read-
 27.56 fF limit (run route-1). Each memory pin whose net reaches farther than 40 um (outputs) or 50 um
 (inputs) now gets a buffer 14 um outside the halo (``flow/scripts/macro_pin_buffers.tcl``).
 
-``u_registers`` and ``u_self_test`` are fenced into the middle of the band by one exclusive region. Only
-cells that keep their module's name are caught, which in a flat netlist are the registers, the clock gates
-and the named gates. The fence is sized for 45% density, the placer's target, so that the rest of the band
-stays open for the pass-through and the map-update assembly.
+``u_registers`` and ``u_self_test`` are fenced into the middle of the band by one exclusive region. In a
+flat netlist only the registers, the clock gates and the named gates keep their module's name, so from C0
+the fence also takes every logic cell whose loads all lie in the fence, cone by cone (780 cells: the
+counters' incrementers, the read multiplexer and the self-test's compares). Left outside, that logic stood
+at the fence's east side with every counter bit's nets across the fence edge, which C0's first layouts
+overflowed (runs c0-3 to c0-7). The fence is sized for 45% density of all its cells, the placer's target,
+so that the rest of the band stays open for the pass-through and the map-update assembly.
+
+Global routing keeps the platform's 20% reserve on met1 to met4 and none on met5. A gcell holds two met5
+tracks, so the reserve counted one, and over a bank, where met5 is the only layer, two repair-buffered
+wires in one row read as overflow with both tracks free (runs c0-1 and c0-9).
 
 The plan also fenced the tag table into the band. That was tried and dropped. The fence caught the table's
 registers but not its lookup multiplexer, which synthesis leaves without a unit name, and the placer pulled

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places the fold engine between the buffer manager and the NAND
-channels and connects it to the controller. Both revisions have the same outline, pins, power grid and
-timing views, apart from the two B0 changes at the end.
+channels and connects it to the controller. They describe C0, the current revision, which has the
+outline, pins, power grid and port budgets of A0 and B0 and behaves as B0 (see the end).
 
 Outline and pins
 ----------------
@@ -38,9 +38,10 @@ Clocks and resets
 ``clk`` is the core clock at 75 MHz (13.333 ns) and ``pclk`` the APB clock at 50 MHz, asynchronous to it.
 In shift both are driven from one tester edge at 20 MHz. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through two-flop synchronizers inside the block, each in its own domain. On the
-route-8 layout the clock tree has a mean insertion delay of 3.39 ns at ss from ``clk`` to the registers,
-the register arrivals spread over 0.478 ns and the memory clock pins lie within 0.296 ns of the registers'
-mean (``checks/clock_report.tcl`` on extracted wires). The port budgets below are counted from that mean arrival, so the chip's tree should deliver ``clk``
+C0's layout (run c0-13) the clock tree has a mean insertion delay of 4.20 ns at ss from ``clk`` to the
+registers, the register arrivals spread over 0.549 ns and the memory clock pins, behind their gates, lie
+from 0.224 ns ahead of the registers' mean to 0.122 ns behind it (``checks/clock_report.tcl`` on extracted
+wires). The port registers lie within 0.296 ns of their mean. The port budgets below are counted from that mean arrival, so the chip's tree should deliver ``clk``
 to the pin with the latency it gives its other sinks, less the block's own.
 
 Port budgets
@@ -76,25 +77,81 @@ The supplies are VDD and VSS at 1.8 V nominal. The block pins are the met5 strap
 the whole width, a VSS and a VDD strap 3.4 um apart in pairs every 110.4 um over each macro row. Met5 is the
 block's top routing layer and carries signals, so the chip's grid can meet the straps only at the block's
 west and east edges. The sign-off drop analysis feeds each strap at both of its ends
-(``signoff/power_sources.toml``, 64 points a rail) and counts each memory at the power that its Liberty
-gives on the workload (4.4 mW for the group map, 5.1 mW for a bitmap or heap bank, 7.2 mW for a staging
-bank), above the 3 mW that the specification takes. With that feed the static drop inside the block is
-17.5 mV on VDD (0.97%) and 17.2 mV on VSS (0.95%) at 89 mW on the workload, typical corner (runs route-7
-and route-8). Of the 3% allowed per rail, about 2% is left for the chip's grid up to the strap ends.
+(``signoff/power_sources.toml``, 64 points a rail) and counts each memory at what its Liberty gives on the
+workload plus the 3 mW that the specification adds to each. With that feed the static drop inside the block
+is 15.2 mV on VDD (0.84%) and 14.9 mV on VSS (0.83%) at 72.7 mW on the workload, typical corner (run c0-13;
+A0 had 17.5 and 17.2 mV at 88.9 mW). Of the 3% allowed per rail, about 2% is left for the chip's grid up to
+the strap ends.
 
-Current density (``make em-check``, both revisions, run em-1): with the same feed, the logic at the
-typical corner with every input toggling in a fifth of the cycles (74 mW) and each memory at 8 mW, 146 mW
-in all, every wire and via of the grid stays within the technology LEF's DC limits at 90 C. The one-cut
-via4 where a met4 strap crosses a met5 strap binds, at 84.4% of its 2.49 mA (VSS, at 2113.47, 1038.03
-um), then the met5 straps next to the feed points at 31.0% and the met4 straps at 13.3%. Scaled with the
-power, that via reaches its limit at about 173 mW, nearly twice the workload's 89 mW. A feed at fewer
-points than the strap ends puts more current into the vias next to them.
+The workload draws 72.7 mW at tt on C0 (run c0-13), against 88.9 mW on A0 (route-8). ``make
+power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
+energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - A0, route-8 (mW)
+     - C0, c0-13 (mW)
+   * - Memory clock pins
+     - 26.29
+     - 13.05
+   * - Memory outputs and leakage
+     - 0.28
+     - 0.27
+   * - Memory allowance of the limits (9 x 3 mW)
+     - 27.00
+     - 27.00
+   * - Clock tree
+     - 8.80
+     - 7.82
+   * - Clock gates
+     - 0.12
+     - 0.17
+   * - Registers
+     - 9.96
+     - 8.30
+   * - Spare cells
+     - 0.70
+     - 0.49
+   * - Repair buffers
+     - 13.81
+     - 13.59
+   * - Logic
+     - 1.03
+     - 1.07
+   * - Port buffers
+     - 0.94
+     - 0.91
+   * - Total
+     - 88.93
+     - 72.67
+
+In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
+group map, although the workload selects the heap banks and the group map in 0.04% of cycles, the bitmap
+banks in 5 to 6% and the staging banks in 76%. C0 gates each port's clock with its own enable, so the heap
+and group-map ports draw about 2 uW each, the bitmap ports 0.15 and 0.20 mW, and the staging ports 1.59 mW
+each. The self-test read register and the heap's entry registers, clocked every cycle in A0 while they held,
+have gates of their own, which takes about 1.7 mW off the registers, and the least spare cover takes 30
+groups out.
+
+The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
+selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving
+is smaller. The largest share left is the 27 mW that the limits add for the memories, then the staging
+banks' 12.7 mW and the repair buffers' 13.6 mW, which drive the long wires of the pass-through and the
+staging data across the die.
+
+Current density (``make em-check``, run c0-13): with the same feed, the logic at the typical corner with
+every input toggling in a fifth of the cycles and each memory at 8 mW, every wire and via of the grid
+stays within the technology LEF's DC limits at 90 C. The one-cut via4 where a met4 strap crosses a met5
+strap binds, at 84.7% of its 2.49 mA (VSS, at 2113.47, 1038.03 um), then the met5 straps next to the feed
+points at 31.0%. A feed at fewer points than the strap ends puts more current into the vias next to them.
 
 Timing models
 -------------
 
-``make views`` writes, for each revision under ``build/views/a0`` and ``build/views/b0``, the GDS, the final
-netlist, an abstract LEF, Liberty models, SPEF and the SDC of each mode.
+``make views`` writes under ``build/views/c0`` the GDS, the final netlist, an abstract LEF, Liberty models,
+SPEF and the SDC of each mode.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +172,9 @@ netlist, an abstract LEF, Liberty models, SPEF and the SDC of each mode.
 The memories have a typical view only, so every model is an estimate on the paths through them. Each model
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
 does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
-delays must fall from the slow model to the typical one and from there to the fast one (on A0, the
-smallest are 3.923, 2.085 and 1.368 ns, run views-1). The model writer leaves out path exceptions with
+delays must fall from the slow model to the typical one and from there to the fast one (on C0, the
+smallest are 4.657, 2.485 and 1.624 ns, run c0-13). The memories' own arcs are derated by 2.60 late and
+0.38 early, the corner ratios of the cells beside them with some margin (``make memory-derate``). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the
 flat netlist, not against the Liberty models.
@@ -125,7 +183,7 @@ Scan
 ----
 
 ``test_mode`` and ``scan_en`` are tied low in mission mode. The eight chains use ``scan_in[7:0]`` and
-``scan_out[7:0]`` and are 574 or 575 flops long, spare flops included. The ``pclk`` flops sit at the tail of
+``scan_out[7:0]`` and are 568 or 569 flops long, spare flops included. The ``pclk`` flops sit at the tail of
 one chain behind a lockup latch, so ``scan_out`` of that chain is driven from ``pclk``, and the tester reads
 it only in shift, where both clocks are one. Asynchronous resets are held inactive while ``test_mode`` is
 high.
@@ -149,14 +207,18 @@ The engine relies on the controller for the following:
 * A self-test is started only with folding stopped and the engine idle, and firmware reloads the heap and
   the group map afterwards.
 
-B0
---
+B0 and C0
+---------
 
-B0 changes no pin, clock, power connection or port budget. Two behaviours change:
+B0 and C0 change no pin, clock, power connection or port budget. Two behaviours differ from A0:
 
 * Siblings in the heap with equal valid counts resolve toward the older block (larger age), so the pop
   order among equal counts can differ from A0.
 * STATUS[9] is EMPTY_POP, a write-one-to-clear bit set when the scanner asks the heap for a victim while it
   is empty. In A0 the bit reads 0.
+
+C0 gates the memory clocks, which shows at no port. A port keeps its clock stopped between accesses, after
+one edge that latches it deselected, and in self-test and both test modes every memory is clocked on every
+edge as in A0.
 
 The register map of each revision is in the interface description (Registers).

@@ -211,3 +211,19 @@ Two other covers were tried. A cover of the placed cells in place of samples of 
 spare script's own cover problem of route-8, the solver's best after 900 s on 8 threads takes 96 groups
 against the script's greedy 99 at the flow's 140 um, and even at the full 150 um it needs 85 groups,
 2.98% (run sp-2). The greedy cover is therefore not the cause.
+
+Release 2.0
+-----------
+
+Release 2.0 hands over C0, a full-layer revision made to recover power. Its RTL carries B0's two changes as
+the ECO patches give them, a clock gate on every used memory port and gates on two register groups that
+load only now and then, and it keeps release 1.2's die, pins, macros and power grid. The memory model
+charges every clock edge the same, selected or not, and most cycles select no heap, bitmap or group-map
+bank, so the memory clock pins went from 26.3 mW to about 13 mW on the locked workload and the block from
+88.9 to about 73 mW. The spare groups are the least cover of every row (69 groups, 2.44%), and the
+memories' arcs are derated by the corner ratios of the cells beside them. A0 and B0 stay buildable from
+release 1.2's commit ``3264c55``.
+
+C0's first layouts (runs c0-1 to c0-10) stopped before detailed routing on a few gcell edges over capacity,
+at the band fence's east side and over the banks. The fence now takes the logic that feeds only its units,
+and met5 keeps its full track count in global routing. c0-13 is the released layout.
