@@ -842,10 +842,9 @@ Open items
   they are back, which the floorplan check reports.
 * The group map's top edge and its pin face are off the 6.9 um grid (see the overflow above); route-8 routes
   it without overflow.
-* The spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They cover samples of every
-  row, since the edge strips, the channels and the north and south strips each need groups of their own,
-  and 19 of them stand at the heap compare for B0's tie-break. The least cover of the placed logic, with
-  16 groups within 75 um of the compare, needs 74 or 75 groups on a 20 um grid of group sites (run
-  route-7, the lower bound proved), so the share cannot come under 2.60% on that grid. Without the 16
-  groups at the compare the least cover is 58 to 61 groups (2.16%). A cover of the placed cells in place
-  of the row samples chose 96 groups (run sp-1).
+* In A0 and B0 the spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They
+  cover samples of every row, and 19 of them stand at the heap compare for B0's tie-break. C0 needs no
+  cluster, and its 69 groups are the proven least cover of every row at 148.5 um on 60 um windows of every
+  20th row, 2.44% of instances with every logic cell within 148.3 um of a group (run c0-13). Finer windows
+  lower the proven floor only to 66 groups (2.3%), and about 2% would be 57 groups, which leaves rows out of
+  reach, so a cover that also reaches the cells added after placement stays near 2.4% on this floorplan.
