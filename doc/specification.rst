@@ -327,7 +327,9 @@ Groups of four rows fill the 30 um edge strips, and the channel rows are back wh
 B0
 --
 
-B0 carries two changes. Each is an RTL patch applied to a copy of the frozen RTL and a script on the A0
+B0's build (the patches, the ECO scripts, the base-layer XOR and its sign-off configuration) stays at
+release 1.2's commit 3264c55, and C0 carries both changes in its RTL. B0 carries two changes. Each is an
+RTL patch applied to a copy of the frozen RTL and a script on the A0
 routed database that rewires spares only. Nothing is added, moved or resized, the layers through li1 and
 licon stay unchanged, and the clock tree is frozen. What each change shows at the ports and registers is
 given in the interface description (Candidate insert, Registers).

@@ -4,7 +4,7 @@
 # library has another name, and the clock-to-output delays, which that slow model then has below
 # the typical ones.
 #
-#   tests/cases/bad_views.sh build/views/a0 build/views/bad
+#   tests/cases/bad_views.sh build/views/c0 build/views/bad
 
 set -eu
 good=$(realpath "$1")

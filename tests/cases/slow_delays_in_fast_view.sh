@@ -3,7 +3,7 @@
 # fast corner's library name, temperature and voltage, as a session with both corners loaded can write
 # it. checks/views_check.sh must fail on its clock-to-output delays alone.
 #
-#   tests/cases/slow_delays_in_fast_view.sh build/views/a0 build/views/slow_in_fast
+#   tests/cases/slow_delays_in_fast_view.sh build/views/c0 build/views/slow_in_fast
 
 set -eu
 good=$(realpath "$1")

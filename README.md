@@ -6,68 +6,76 @@ count, reads each victim's valid 4 KB units through the LDPC decoder, checks the
 out as 16-unit wordline groups with one map-update record per unit. The buffer manager's 290-bit
 write-data bus crosses it from west to east in two register stages.
 
-![Routed A0 layout, run route-8](runs/route-8-small.png)
+![Routed C0 layout, run c0-13](runs/c0-13.png)
 
-A0 is the layout of the frozen RTL. B0 is a metal-only respin of it that wires two changes from spare
-cells: (a) the heap's sibling compare resolves equal valid counts toward the older block, and (b) STATUS[9]
-records a fold request that found the heap empty.
+C0 is the current revision, a full-layer revision made to recover power. It carries B0's two changes in
+its RTL ((a) the heap's sibling compare resolves equal valid counts toward the older block, and (b)
+STATUS[9] records a fold request that found the heap empty), so it behaves as B0 and runs B0's bench. Each
+used memory port has its own clock gate, open only in the cycles that select the port and one after, and
+the self-test read register and the heap's entry registers are gated too. Die, pins, macros, power grid and
+port budgets are release 1.2's. A0 and its metal-only respin B0, the layouts of release 1.2, stay
+buildable from commit `3264c55`.
 
 ## Targets and results
 
-A0 figures come from run route-8 and B0 figures from run b0-5 of the [runs table](runs/runs.rst), read
-from the whole sign-off (`runs/signoff.csv`) and the own checks unless another run is named. Run rel-1.2
-rebuilt both from a clean checkout of commit `1c8f8ed` with the same figures.
+C0 figures come from run c0-13 of the [runs table](runs/runs.rst), read from the whole sign-off
+(`runs/signoff.csv`) and the own checks unless another run is named. A0 figures are release 1.2's (route-8),
+with its timing under the current memory derates (run rel12-derate). Run rel-2.0 rebuilt C0 from a clean
+checkout of commit `74b62c2` with the same figures.
 
-| Target | Specification | A0 (route-8) | B0 (b0-5) |
+| Target | Specification | C0 (c0-13) | A0 (route-8) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed (rel-1.2) | SIGNOFF OPEN, 30 checks passed (rel-1.2) |
-| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.547 ns (func, ss) | +0.546 ns (func, ss) |
-| Hold, every mode | met at ff | +0.121 ns at ff | +0.121 ns at ff |
-| Heap sibling compare | 6 ns of setup slack at ss after routing in A0, B0's tie-break met | 6.313 ns | 4.142 ns with the tie-break |
-| Throughput | 260 cycles per unit or fewer, on RTL and final netlists | 259.90 cycles | 259.90 cycles |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: die-area goal, constraint check (tool row) | SIGNOFF OPEN, 29 checks passed |
+| Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 72.7 mW (18.3% below) | 88.9 mW |
+| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.626 ns (func, ss) | +0.547 ns |
+| Hold, every mode | met at every corner | +0.098 ns at ff | +0.121 ns |
+| Heap sibling compare | fits one cycle; C0 keeps B0's 4 ns | 4.886 ns at ss (clock report) | 6.313 ns without the tie-break |
+| Throughput | 260 cycles per unit or fewer, on RTL and final netlist | 259.90 cycles | 259.90 cycles |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles |
-| Outstanding reads | 24 to 40 | 40 | 40 |
-| Cells | about 14,000 with spares, at most 28,000 | 13,183 synthesized | the same cells |
-| Outline | 1.5:1 (aspect 1.48 to 1.52), die at most 3,540,000 um2, 45% utilization at the start | 4,579,200 um2, aspect 1.492 (open) | the same |
-| Pins | pass-through west and east in bit order, south buses south, rest north | as specified | the same |
-| Routing | met1 to met5, no overflow before detailed routing | 0 overflow | changed nets only |
-| Clock tree | skew, memory clock pins balanced | port register skew 0.311 ns | unchanged |
-| Scan | eight chains within 5% | 575/575/574 x 6 flops | unchanged |
-| Reset | no control output unknown after reset | four-state simulation passes | four-state simulation passes |
-| Spares | near 2% of instances, no logic over 150 um from a complete group | 3.45% (open) | 2.72% left complete |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Slew, load, antennas | Liberty and SDC limits, no antenna fault | pass | pass |
-| Static IR drop | 3% per rail, macros at 3 mW | 17.5 mV (0.97%), VDD | 17.5 mV (0.97%), VDD |
-| DRC, LVS | clean | pass | pass |
-| Equivalence | final netlist equal to the RTL | pass | pass, with both patches |
-| Base layers | B0 equal to A0 through li1 and licon | n/a | no difference in 23 layers |
-| Power | workload at tt | 88.9 mW | 88.9 mW |
+| Cells | about 14,000 with spares, at most 28,000 | 13,303 synthesized | 13,183 |
+| Outline | 1.5:1 (1.48 to 1.52), die at most 3,540,000 um2 | 4,579,200 um2, aspect 1.492 (open) | the same |
+| Routing | met1 to met5, no overflow before detailed routing | 0 edges over | 0 |
+| Scan | eight chains within 5% | 569 x 4, 568 x 4 flops | 575/575/574 x 6 |
+| Reset | no control output unknown after reset | four-state simulation passes | passes |
+| Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.44%, farthest cell 148.3 um | 3.45% |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Static IR drop | 3% per rail, memories at Liberty plus 3 mW | 15.2 mV (0.84%), VDD | 17.5 mV (0.97%) |
+| Current density | technology LEF's DC limits | worst via4 at 84.7% | 84.4% |
+| DRC, LVS, antennas | clean | pass | pass |
+| Equivalence | final netlist equal to the RTL | pass | pass |
+
+The memories' power is the kit's Liberty model, which charges every clock edge the same, selected or not.
+The saving of the memory clock gates (26.3 to 13.1 mW) is therefore the model's; an unselected edge that
+costs the silicon less would make it smaller. The power by group is in the integration notes (Power).
 
 ## Release
 
-This is release 1.2. It hands over the layouts of release 1.1 unchanged, A0 from run route-8 (built from
-commit `58e4fae`) and B0 from run b0-5, with the hand-off views of `make views`. A whole `make signoff`
-from a clean checkout of commit `1c8f8ed` (run rel-1.2, 32 minutes) rebuilt the same final DEF and netlist
-of both revisions and the same figures (`runs/signoff.csv` unchanged). It ended in SIGNOFF OPEN on both,
-with 29 checks passed on A0 and 30 on B0 and the die-area goal open, so neither revision is signed off.
-Timing, electrical limits, routing, DRC, LVS, equivalence, the benches and the base-layer XOR are closed
-on both, and so are the own checks other than the spare check.
+This is release 2.0. It hands over C0 from run c0-13, with the hand-off views of `make views`. A whole
+`make signoff` from a clean checkout of commit `74b62c2` (run rel-2.0) rebuilt the same final DEF and
+netlist and the figures above, and ended in SIGNOFF OPEN, so C0 is not signed off. Timing in every mode and
+corner, the electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop
+are closed, and so are the own checks. Three items stay open, each in `signoff/pending`:
 
-Release 1.2 looked for a smaller die of the two macro rows (floorplan description, section "Smallest
-outline of the two macro rows"). The group map's pocket can narrow only with the nets that pass beside
-the map, and neither the map in the north pocket (runs cmp-1 to cmp-3) nor narrower columns and channels
-in the south (runs trim-249 to trim-d) passed both the mouth check and a clean last global route, so
-release 1.1's floorplan stays.
-Two items stay open in `signoff/pending`:
+* The die is 4,579,200 um2 against at most 3,540,000 um2, release 1.2's floorplan, kept so that C0's
+  figures compare with A0's. No smaller outline of these macros routed (floorplan description).
+* The spare groups are 2.44% of instances against about 2%. They are the proven least cover of every row,
+  which reaches the cells added after placement too, and on this floorplan that needs at least 66 groups.
+* tool: the sign-off takes the memories' early check derate of 0.38 as a relaxation, but their hold times
+  are negative and the factor tightens them. `make memory-derate` holds the factors to the ratios measured
+  on the cells beside the memories.
 
-* The die is 4,579,200 um2 against at most 3,540,000 um2. No packing of the macros in the 45% outline
-  routed, and no smaller die of the two macro rows did.
-* The spare groups are 3.45% of instances against about 2%. They cover every row, and 19 serve change (a).
+Weaknesses found on the way and not closed:
 
-One weakness found on the way is not closed. Change (b) takes 12 of its 21 cells from five groups that
-change (a) also uses. The RTL is frozen at commit `9f74df0`, and B0's changes are patches in `eco/`. How
-the releases came about is told in the [release history](runs/history.rst) and the [runs table](runs/runs.rst).
+* The gate enables of the memory clocks are observed only in mission mode: test mode and the self-test
+  force the gates open, so a stuck enable escapes both (design review, C6).
+* The locked bench never reads a unit location with bits 19 to 23 or 25 set. `make issuer-lookup-bench`
+  covers the tag lookup and the copied-unit record for every bit, but not failed records or the
+  invalidation compares.
+* No formal proof shows C0 equal to B0; the bench, the memory clock benches and the equivalence of each
+  netlist with its own RTL stand for it.
+
+How the releases came about is told in the [release history](runs/history.rst).
 
 ## Building and testing
 
@@ -75,32 +83,34 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the front of the sign-off (`signoff run signoff/fold_engine.toml --only lock,design,bench,coverage,mutants`),
-synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early sign-off
-and the floorplan check. On a fresh clone of commit bdbbcd6 with an empty HOME it took 7.3 minutes (7 passed, 0 failed).
+It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
+synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early
+sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run.
 
-`make signoff` builds both revisions from a clean checkout to GDS, runs the whole sign-off on each and
-then the own checks, 32 minutes in all (run rel-1.2). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `b0` and `views`. `build/` may be a link to a folder elsewhere.
+`make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks.
+Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` and `views`;
+`make power-breakdown` divides a sign-off run's power by group. `build/` may be a link to a folder
+elsewhere.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command, configured in `signoff/fold_engine.toml` (A0) and `signoff/fold_engine_b0.toml` (B0) with the locked limits in `signoff/fold_engine.limits.toml`
+* `signoff`, the sign-off command, configured in `signoff/fold_engine_c0.toml`, with the locked limits in `signoff/fold_engine.limits.toml` and the locked design description of A0 in `design.json`
 * the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step
-* OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout (its Python module in `$PYTHON_EXE`), SymbiYosys with Yices for the mutant proof, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`)
-* OR-Tools from PyPI for `make least-cover` and `make row-cover`, which install it into a virtual environment under `build/`
+* OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout (its Python module in `$PYTHON_EXE`), SymbiYosys with Yices for the mutant proof, jq and patch, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`)
+* OR-Tools and NumPy from PyPI, which placement installs into a virtual environment under `build/` for the spare cover
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
-| `model/`, `tb/` | reference model and testbench |
+| `rtl/` | Verilog of C0, one module per file |
+| `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks and the issuer's tag lookup |
 | `constraints/` | SDC by mode, and the flow's set |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare and repair scripts |
-| `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, base-layer XOR, views, power-grid current density, the mutant proof |
+| `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, views, power-grid current density, memory derates, power breakdown, the mutant proof |
 | `tests/cases/` | generators of the bad inputs that the own checks are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
-| `eco/` | B0: RTL and testbench patches, spare rewiring of both changes, the held ECO route, the B0 build and the trial of change (a) |
+| `eco/` | B0's bench patch (locked), which C0's bench applies |
 | `runs/` | run table, run records, release history, layout pictures and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names a particular tool |
