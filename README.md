@@ -25,7 +25,7 @@ checkout of commit `74b62c2` with the same figures.
 
 | Target | Specification | C0 (c0-13) | A0 (route-8) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: die-area goal, constraint check (tool row) | SIGNOFF OPEN, 29 checks passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (rel-2.0); open: die-area goal, constraint check (tool row) | SIGNOFF OPEN, 29 checks passed |
 | Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 72.7 mW (18.3% below) | 88.9 mW |
 | Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.626 ns (func, ss) | +0.547 ns |
 | Hold, every mode | met at every corner | +0.098 ns at ff | +0.121 ns |
@@ -52,8 +52,9 @@ costs the silicon less would make it smaller. The power by group is in the integ
 ## Release
 
 This is release 2.0. It hands over C0 from run c0-13, with the hand-off views of `make views`. A whole
-`make signoff` from a clean checkout of commit `74b62c2` (run rel-2.0) rebuilt the same final DEF and
-netlist and the figures above, and ended in SIGNOFF OPEN, so C0 is not signed off. Timing in every mode and
+`make signoff` from a clean checkout of commit `74b62c2` (run rel-2.0, 14.2 minutes) rebuilt the same final
+DEF and netlist and the figures above, and ended in SIGNOFF OPEN with 28 checks passed, so C0 is not
+signed off. Timing in every mode and
 corner, the electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop
 are closed, and so are the own checks. Three items stay open, each in `signoff/pending`:
 
