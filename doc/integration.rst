@@ -83,6 +83,9 @@ is 15.2 mV on VDD (0.84%) and 14.9 mV on VSS (0.83%) at 72.7 mW on the workload,
 A0 had 17.5 and 17.2 mV at 88.9 mW). Of the 3% allowed per rail, about 2% is left for the chip's grid up to
 the strap ends.
 
+Power by group
+~~~~~~~~~~~~~~
+
 The workload draws 72.7 mW at tt on C0 (run c0-13), against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
@@ -140,6 +143,9 @@ selected or not, so the saving is the model's. If an unselected edge costs the s
 is smaller. The largest share left is the 27 mW that the limits add for the memories, then the staging
 banks' 12.7 mW and the repair buffers' 13.6 mW, which drive the long wires of the pass-through and the
 staging data across the die.
+
+Current density
+~~~~~~~~~~~~~~~
 
 Current density (``make em-check``, run c0-13): with the same feed, the logic at the typical corner with
 every input toggling in a fifth of the cycles and each memory at 8 mW, every wire and via of the grid
