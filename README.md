@@ -86,7 +86,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
 synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early
-sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run.
+sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run. On a
+fresh clone of commit `2c82e2f` with an empty HOME it took 10.5 minutes (7 passed, 0 failed, run ci-2.0b).
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks.
 Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` and `views`;
