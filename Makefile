@@ -388,7 +388,8 @@ $(DERATE_DIR)/%.tsv: $(FINAL_DEF) checks/memory_derate.tcl $(CONSTRAINTS) $(KIT_
 .PHONY: memory-derate
 memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) checks/memory_derate.py
 	python3 checks/memory_derate.py constraints/fold_engine_electrical.sdc \
-	  $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv)
+	  $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) --liberty $(SRAM_LIBS) \
+	  --mode $(foreach mode,func shift capture,constraints/fold_engine_$(mode).sdc)
 
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches issuer-lookup-bench memory-derate

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Memory derates of the SDC against the cells that drive and receive the memory pins.
 
-usage: memory_derate.py ELECTRICAL.sdc TYPICAL.tsv SLOW.tsv FAST.tsv
+usage: memory_derate.py ELECTRICAL.sdc TYPICAL.tsv SLOW.tsv FAST.tsv --liberty LIB... --mode MODE.sdc...
 
 The tables come from checks/memory_derate.tcl, one session a corner. Each arc's slow ratio is its late
 delay at the slow corner over that at the typical one, and its fast ratio is its early delay at the
@@ -10,10 +10,13 @@ derated at least by the largest slow ratio (late) and the smallest fast ratio (e
 checks by the largest slow ratio, each with the design's on-chip variation on top, because a derate on
 a library cell replaces the design-wide one for that cell.
 
-The memories' hold times are negative, so the early check factor, which scales them, tightens them
-when it is under 1, and it is held to the early bound too.
+The early check factor scales the memories' hold times, which are negative, so a factor under 1 tightens
+them. Where the SDC gives the checks a larger factor, the hold uncertainty at the memory clock pins must
+make up the difference: for every hold time h of the memories' Liberty, h x factor + pin uncertainty must
+be at least h x early bound + the mode's hold uncertainty, in every mode.
 """
 
+import argparse
 import csv
 import math
 import re
@@ -83,13 +86,64 @@ def read_derates(path):
     return derates
 
 
+# Every hold time of a Liberty file
+def read_hold_times(path):
+    try:
+        with open(path) as liberty:
+            text = liberty.read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    times = []
+    for start in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        depth, end = 1, start.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        block = text[start.end():end]
+        kind = re.search(r"timing_type\s*:\s*\"?(\w+)", block)
+        if not kind or kind.group(1) != "hold_rising":
+            continue
+        for table in re.findall(r"values\s*\(([^;]*)\)\s*;", block):
+            try:
+                times += [float(value) for value in re.findall(r"[-+]?[0-9][0-9.eE+-]*", table)]
+            except ValueError:
+                fail(f"{path}: unreadable hold table {table.strip()}")
+    if not times:
+        fail(f"{path}: no hold time")
+    return times
+
+
+# Hold uncertainty of set_clock_uncertainty lines, by target ("[all_clocks]" or a variable)
+def read_hold_uncertainty(path):
+    try:
+        with open(path) as sdc:
+            lines = sdc.readlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    found = {}
+    for line in lines:
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] != "set_clock_uncertainty" or "-hold" not in words:
+            continue
+        others = [word for word in words[1:] if not word.startswith("-")]
+        try:
+            found[" ".join(others[1:])] = float(others[0])
+        except (IndexError, ValueError):
+            fail(f"{path}: unreadable uncertainty: {line.strip()}")
+    return found
+
+
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: memory_derate.py ELECTRICAL.sdc TYPICAL.tsv SLOW.tsv FAST.tsv")
-    sdc = sys.argv[1]
-    typical_corner, typical = read_arcs(sys.argv[2], "tt_")
-    slow_corner, slow = read_arcs(sys.argv[3], "ss_")
-    fast_corner, fast = read_arcs(sys.argv[4], "ff_")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sdc")
+    parser.add_argument("tables", nargs=3)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--mode", nargs="+", required=True)
+    arguments = parser.parse_args()
+    sdc = arguments.sdc
+    typical_corner, typical = read_arcs(arguments.tables[0], "tt_")
+    slow_corner, slow = read_arcs(arguments.tables[1], "ss_")
+    fast_corner, fast = read_arcs(arguments.tables[2], "ff_")
     for corner, arcs in ((slow_corner, slow), (fast_corner, fast)):
         if set(arcs) != set(typical):
             fail(f"{corner} times {len(arcs)} arcs, {typical_corner} times {len(typical)}, and they differ")
@@ -136,18 +190,44 @@ def main():
         faults.append(f"{sdc} derates no memory cell")
     for target in sorted(memory_targets):
         for kind, side, bound in (("cell_delay", "late", late), ("cell_check", "late", late),
-                                  ("cell_delay", "early", early), ("cell_check", "early", early)):
+                                  ("cell_delay", "early", early)):
             value = derates.get((target, kind, side))
             if value is None:
                 faults.append(f"{sdc}: {target} has no {side} {kind} derate")
             elif (side == "late" and value < bound) or (side == "early" and value > bound):
                 faults.append(f"{sdc}: {target} {side} {kind} is {value}, the measured factor is {bound:.2f}")
 
+    # Hold checks at the memory pins against the early bound, in every mode
+    hold_times = sorted({time for path in arguments.liberty for time in read_hold_times(path)})
+    pin_uncertainty = {target: value for target, value in read_hold_uncertainty(sdc).items()
+                       if "sram_clock_pins" in target}
+    if len(pin_uncertainty) > 1:
+        faults.append(f"{sdc}: more than one hold uncertainty on the memory clock pins")
+    for target in sorted(memory_targets):
+        factor = derates.get((target, "cell_check", "early"))
+        if factor is None:
+            faults.append(f"{sdc}: {target} has no early cell_check derate")
+            continue
+        for mode in arguments.mode:
+            design = read_hold_uncertainty(mode).get("[all_clocks]")
+            if design is None:
+                fail(f"{mode}: no hold uncertainty on [all_clocks]")
+            pin = next(iter(pin_uncertainty.values()), design)
+            for time in hold_times:
+                have = time * factor + pin
+                need = time * early + design
+                if have < need - 1e-9:
+                    faults.append(f"{mode}: hold time {time} ns at {target} takes {have:.4f} ns with factor "
+                                  f"{factor} and uncertainty {pin}, below {need:.4f} ns at the early bound")
+        print(f"hold:  {target} check factor {factor}, memory clock pin uncertainty "
+              f"{next(iter(pin_uncertainty.values()), 'none')}, hold times {hold_times[0]} to {hold_times[-1]} ns")
+
     for fault in faults:
         print(f"FAULT: {fault}")
     if faults:
         fail(f"{len(faults)} faults")
-    print(f"memory derate: {sdc} holds late {late:.2f} and early {early:.2f} or beyond on the memory cells")
+    print(f"memory derate: {sdc} holds late {late:.2f} and early {early:.2f} or beyond on the memory cells, "
+          f"and their hold checks at least as tight as the early bound makes them")
 
 
 if __name__ == "__main__":
