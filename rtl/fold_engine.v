@@ -148,6 +148,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (),
     .test_mode         (test_mode)
   );
 
@@ -167,6 +168,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (),
     .test_mode         (test_mode)
   );
 
@@ -198,6 +200,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (),
     .test_mode         (test_mode)
   );
 
@@ -217,6 +220,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (),
     .test_mode         (test_mode)
   );
 
@@ -228,6 +232,7 @@ module fold_engine #(
   wire [8:0]   stage_read_address;
   wire [127:0] stage_read_data;
   wire [127:0] stage_test_read_data;
+  wire [3:0]   stage_port1_mismatch;
 
   fold_sram_512x32 u_stage_bank0 (
     .clk               (clk),
@@ -245,6 +250,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (stage_port1_mismatch[0]),
     .test_mode         (test_mode)
   );
 
@@ -264,6 +270,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (stage_port1_mismatch[1]),
     .test_mode         (test_mode)
   );
 
@@ -283,6 +290,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (stage_port1_mismatch[2]),
     .test_mode         (test_mode)
   );
 
@@ -302,6 +310,7 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
+    .test_port1_mismatch (stage_port1_mismatch[3]),
     .test_mode         (test_mode)
   );
 
@@ -629,7 +638,8 @@ module fold_engine #(
                              bitmap_bank1_read_data,
                              bitmap_bank0_read_data,
                              heap_bank1_read_data,
-                             heap_bank0_read_data})
+                             heap_bank0_read_data}),
+    .port1_mismatch        (stage_port1_mismatch)
   );
 
   // Pass-through

@@ -1,4 +1,4 @@
-// 512x32 memory with the self-test port multiplexer
+// 512x32 memory with the self-test port multiplexers
 `default_nettype none
 
 module fold_sram_512x32 #(
@@ -19,6 +19,7 @@ module fold_sram_512x32 #(
   input  wire        test_write,
   input  wire [8:0]  test_address,
   input  wire [31:0] test_write_data,
+  output wire        test_port1_mismatch,
   input  wire        test_mode
 );
 
@@ -27,6 +28,15 @@ module fold_sram_512x32 #(
   wire        write = test_active ? test_write : port0_write;
   wire [8:0]  address = test_active ? test_address : port0_address;
   wire [31:0] write_data = test_active ? test_write_data : port0_write_data;
+
+  // Read port 1 under the self-test
+  // Each self-test read of port 0 also reads port 1 at the same address in the same cycle, so that port 1's
+  // decoder, sense path and output latch are tested with the March elements too. Port 1 is never selected
+  // in a self-test write cycle. Both words arrive together, and a port-1 word unequal to the port-0 word is
+  // one bit to the self-test, which registers it with port 0's word and sets this memory's fail bit. The
+  // self-test takes the port over while it runs; the engine is idle then and issues no staging reads.
+  wire        port1_select;
+  wire [8:0]  port1_select_address;
 
   // Port clocks
   // The memory model charges a full access for every clock edge, selected or not, so each port is
@@ -57,11 +67,15 @@ module fold_sram_512x32 #(
     if (PORT1_USED) begin : g_port1
       reg port1_selected;
 
+      assign port1_select = test_active ? test_enable_port0 && !test_write : port1_enable;
+      assign port1_select_address = test_active ? test_address : port1_address;
+      assign test_port1_mismatch = port1_read_data != port0_read_data;
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           port1_selected <= 1'b0;
         end else begin
-          port1_selected <= port1_enable;
+          port1_selected <= port1_select;
         end
       end
 
@@ -72,6 +86,9 @@ module fold_sram_512x32 #(
         .gated_clk   (port1_clock)
       );
     end else begin : g_no_port1
+      assign port1_select = 1'b0;
+      assign port1_select_address = 9'd0;
+      assign test_port1_mismatch = 1'b0;
       assign port1_clock = 1'b0;
     end
   endgenerate
@@ -85,8 +102,8 @@ module fold_sram_512x32 #(
     .din0   (write_data),
     .dout0  (port0_read_data),
     .clk1   (port1_clock),
-    .csb1   (!port1_enable),
-    .addr1  (port1_address),
+    .csb1   (!port1_select),
+    .addr1  (port1_select_address),
     .dout1  (port1_read_data)
   );
 
