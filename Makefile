@@ -408,11 +408,12 @@ POWER_SOURCES := signoff/power_sources.toml
 power-sources: $(FINAL_DEF) flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
 
-# C0 to GDS, its whole sign-off and the own checks
+# C0 to GDS, its whole sign-off and the own checks, then release 1.2 from its own commit
 signoff: $(FINAL_DEF) power-sources $(C0)/design.json
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/fold_engine_c0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory release-1.2 || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -477,3 +478,23 @@ unit-placement: $(PLACED_DEF) $(PLACED_NETLIST) flow/scripts/unit_nets.py flow/s
 	  $(if $(filter --region%,$(UNIT_PLACEMENT_OPTIONS)),--congestion $(TRIAL_DIR)/congestion.rpt) \
 	  --picture $(BUILD)/flow/unit_placement.png $(UNIT_PLACEMENT_OPTIONS)
 
+
+# Release 1.2 (A0 and its metal-only respin B0) from the repository's history
+# The release commit is exported into a build folder of its own, and that commit's own `make signoff`
+# rebuilds A0 to GDS, B0 from it by the ECO scripts, the whole sign-off of each and their own checks.
+# The tree is exported again only when the commit differs; the tree's own stages redo by content.
+REL12_COMMIT := 3264c55e093bedc73433138acec80ffb1050aabf
+REL12_DIR := $(BUILD)/release-1.2
+REL12_TREE := $(REL12_DIR)/tree
+.PHONY: release-1.2
+release-1.2:
+	@mkdir -p $(REL12_DIR)
+	@if [ "$$(cat $(REL12_DIR)/commit 2>/dev/null)" != "$(REL12_COMMIT)" ]; then \
+	  rm -rf $(REL12_TREE) && mkdir -p $(REL12_TREE) && \
+	  git archive $(REL12_COMMIT) | tar -x -C $(REL12_TREE) && \
+	  echo $(REL12_COMMIT) > $(REL12_DIR)/commit; \
+	fi
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FOLD_BUILD -u FOLD_FLOORPLAN -u FOLD_BANK_CHANNEL \
+	  $(MAKE) -C $(REL12_TREE) signoff > $(REL12_DIR)/signoff.log 2>&1 \
+	  || { grep -h 'SIGNOFF\|FAILED' $(REL12_DIR)/signoff.log | tail -20; exit 1; }
+	grep -h 'SIGNOFF\|passed\|FAILED' $(REL12_DIR)/signoff.log | tail -20
