@@ -650,7 +650,9 @@ A write of SELF_TEST[0] = 1 starts the March C- test only when the engine is idl
 stopped, no victim popped or bitmap fetch or load outstanding, no tag out, both staging slots empty, no
 heap operation, no group open and no record waiting on an output. Otherwise it sets
 STATUS.SELF_TEST_REFUSED and does nothing else. The test runs on port 0 of all nine memories at once, with
-backgrounds of all zeros and all ones, in about 5,200 cycles. At its end SELF_TEST.DONE is set, FAIL holds
+backgrounds of all zeros and all ones, and DONE follows 5,122 cycles after SELF_TEST_RUNNING is set. From
+C0 every read of a staging bank also reads its port 1 at the same address, and a wrong word on either port
+sets the bank's FAIL bit. At its end SELF_TEST.DONE is set, FAIL holds
 the result, and the heap count, the bitmap state and the group map are cleared, so firmware reloads them.
 
 Reset of one domain alone

@@ -388,6 +388,8 @@ in the memory wrapper (``u_port0_gate``, and ``g_port1.u_port1_gate`` on the sta
    * - ``func``, self-test idle
      - in the cycles in which its enable selects it (csb low at the rising edge), and once more in the
        cycle after the last of them, whose edge latches the port deselected
+   * - ``func``, core reset asserted
+     - in every cycle, with csb high, and once more after the release
    * - ``func``, self-test running
      - in every cycle, as in A0
    * - ``shift`` and ``capture`` (test_mode high)
@@ -395,10 +397,32 @@ in the memory wrapper (``u_port0_gate``, and ``g_port1.u_port1_gate`` on the sta
 
 The gate's enable is the port's own enable ORed with the self-test's running flag and with a register of
 the port's selection in the cycle before, and its test enable is test_mode. The trailing edge keeps a port
-from waiting selected with its clock stopped, which the memory was not characterized for. A clock edge
+from waiting selected with its clock stopped, which the memory was not characterized for. The core reset
+sets that register rather than clearing it, because a reset that lands just after a selecting edge would
+otherwise stop the clock with the port still selected. The port is then clocked deselected through the
+reset, and the first edge after the release clears the register. A clock edge
 that the gate removes finds csb high in A0 as well, so the memory contents and the read data that the logic
 uses are the same. Read data that A0's model turns unknown after an unselected edge keeps its value while
 the port has no edge. The unused read ports of the heap, bitmap and group-map banks stay without a clock.
+
+From C0 the self-test also tests read port 1 of the four staging banks, from which the destination stream
+reads every group. Port 1 has its own decoder, sense path and output latch, which scan can't reach. In
+each self-test read cycle the staging wrapper selects port 1 at the test address as well, so both ports
+read the same word in the same cycle, and port 1 is never selected in a write cycle. Every word that
+March C- reads is all zeros or all ones, so the port-1 word is reduced to an all-zeros and an all-ones bit
+in the wrapper. The two bits are registered with the port-0 word in the capture cycle and checked against
+the background one cycle later, and a wrong port-1 word sets the bank's fail bit (4 + bank), as a wrong
+port-0 word does. We compare against the background and not against port 0, because port 1's outputs lie
+on the macro's far edge from port 0's (the banks are turned so that they face east and west), and a
+word compare would take 32 wires a bank across or around the macro in half a cycle. The reductions sit
+at port 1's pins, and 8 wires reach the self-test. An address fault on port 1 is found as on port 0: in
+the ascending elements the words below the read address hold the other background, and in the
+descending ones the words above it. The self-test takes port 1 over through the wrapper's multiplexer
+while it runs. A start is accepted only when the engine is idle, so the destination stream has no staging
+read in flight then, and the multiplexer gives the self-test the port in any case. Cycle count, registers
+and the outcome on fault-free memories are those of A0. Port 1 is tested only while port 0 reads the same
+word, never while port 0 writes another, which is the mission's pattern, and the unused read ports of the
+heap, bitmap and group-map banks are not tested.
 
 Two register groups that load only now and then get a clock gate of their own, with scan_en as the test
 enable: the self-test's 288-bit read register, which loads in the capture cycle of a self-test read, and

@@ -148,7 +148,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (),
+    .test_port1_zeros  (),
+    .test_port1_ones   (),
     .test_mode         (test_mode)
   );
 
@@ -168,7 +169,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (),
+    .test_port1_zeros  (),
+    .test_port1_ones   (),
     .test_mode         (test_mode)
   );
 
@@ -200,7 +202,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (),
+    .test_port1_zeros  (),
+    .test_port1_ones   (),
     .test_mode         (test_mode)
   );
 
@@ -220,7 +223,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (),
+    .test_port1_zeros  (),
+    .test_port1_ones   (),
     .test_mode         (test_mode)
   );
 
@@ -232,7 +236,8 @@ module fold_engine #(
   wire [8:0]   stage_read_address;
   wire [127:0] stage_read_data;
   wire [127:0] stage_test_read_data;
-  wire [3:0]   stage_port1_mismatch;
+  wire [3:0]   stage_port1_zeros;
+  wire [3:0]   stage_port1_ones;
 
   fold_sram_512x32 u_stage_bank0 (
     .clk               (clk),
@@ -250,7 +255,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (stage_port1_mismatch[0]),
+    .test_port1_zeros  (stage_port1_zeros[0]),
+    .test_port1_ones   (stage_port1_ones[0]),
     .test_mode         (test_mode)
   );
 
@@ -270,7 +276,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (stage_port1_mismatch[1]),
+    .test_port1_zeros  (stage_port1_zeros[1]),
+    .test_port1_ones   (stage_port1_ones[1]),
     .test_mode         (test_mode)
   );
 
@@ -290,7 +297,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (stage_port1_mismatch[2]),
+    .test_port1_zeros  (stage_port1_zeros[2]),
+    .test_port1_ones   (stage_port1_ones[2]),
     .test_mode         (test_mode)
   );
 
@@ -310,7 +318,8 @@ module fold_engine #(
     .test_write        (test_write),
     .test_address      (test_address),
     .test_write_data   (test_write_data),
-    .test_port1_mismatch (stage_port1_mismatch[3]),
+    .test_port1_zeros  (stage_port1_zeros[3]),
+    .test_port1_ones   (stage_port1_ones[3]),
     .test_mode         (test_mode)
   );
 
@@ -639,7 +648,8 @@ module fold_engine #(
                              bitmap_bank0_read_data,
                              heap_bank1_read_data,
                              heap_bank0_read_data}),
-    .port1_mismatch        (stage_port1_mismatch)
+    .port1_zeros           (stage_port1_zeros),
+    .port1_ones            (stage_port1_ones)
   );
 
   // Pass-through

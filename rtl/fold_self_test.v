@@ -3,8 +3,8 @@
 // write bus, and the group map takes part only while address bit 8 is low.
 // Read data is registered in the cycle after each read and compared one cycle
 // later, setting a fail bit per memory. The staging banks also read port 1 in
-// each read cycle, and their wrappers compare it with port 0: that bit is
-// registered with the word and fails the bank as a wrong word does. The cycle after the last read pulses
+// each read cycle, and their all-zeros and all-ones bits of the port-1 word are
+// registered with it and checked against the background. The cycle after the last read pulses
 // clear, so the units forget their memory state, and one more cycle lets the
 // last compare land before done.
 `default_nettype none
@@ -28,8 +28,9 @@ module fold_self_test (
 
   // Port 0 read data, memory m at bits 32m+31:32m
   input  wire [287:0] read_data,
-  // Port 1 unequal to port 0, staging bank b at bit b (fail bit 4 + b)
-  input  wire [3:0]   port1_mismatch
+  // Port 1 words of the staging banks, bank b at bit b (fail bit 4 + b)
+  input  wire [3:0]   port1_zeros,
+  input  wire [3:0]   port1_ones
 );
 
   // March elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
@@ -130,7 +131,8 @@ module fold_self_test (
   // The read data arrives after the falling edge, so it is registered before the 32-bit compares. The
   // register is loaded only in a self-test, so its clock is gated and it draws no clock power in mission.
   reg [287:0] read_register;
-  reg [3:0]   port1_register;
+  reg [3:0]   port1_zeros_register;
+  reg [3:0]   port1_ones_register;
   wire        read_clock;
 
   fold_clock_gate u_read_gate (
@@ -142,12 +144,14 @@ module fold_self_test (
 
   always @(posedge read_clock) begin
     read_register <= read_data;
-    port1_register <= port1_mismatch;
+    port1_zeros_register <= port1_zeros;
+    port1_ones_register <= port1_ones;
   end
 
   wire [31:0] expected = {32{expect_ones}};
   wire [8:0]  checked = {check_group_map, 8'hFF};
-  wire [8:0]  port1_wrong = {1'b0, port1_register, 4'b0000};
+  wire [3:0]  port1_solid = expect_ones ? port1_ones_register : port1_zeros_register;
+  wire [8:0]  port1_wrong = {1'b0, ~port1_solid, 4'b0000};
   wire [8:0]  mismatch;
 
   genvar memory;

@@ -24,13 +24,13 @@ module fold_sram_256x32 (
   wire [31:0] write_data = test_active ? test_write_data : port0_write_data;
 
   // Port clock, open in the cycles that select the port and in the cycle after, whose edge latches it
-  // deselected, and in self-test and both test modes
+  // deselected, during the core reset, and in self-test and both test modes
   wire port0_clock;
   reg  port0_selected;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port0_selected <= 1'b0;
+      port0_selected <= 1'b1;
     end else begin
       port0_selected <= enable;
     end

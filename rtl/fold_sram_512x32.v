@@ -19,7 +19,8 @@ module fold_sram_512x32 #(
   input  wire        test_write,
   input  wire [8:0]  test_address,
   input  wire [31:0] test_write_data,
-  output wire        test_port1_mismatch,
+  output wire        test_port1_zeros,
+  output wire        test_port1_ones,
   input  wire        test_mode
 );
 
@@ -30,26 +31,25 @@ module fold_sram_512x32 #(
   wire [31:0] write_data = test_active ? test_write_data : port0_write_data;
 
   // Read port 1 under the self-test
-  // Each self-test read of port 0 also reads port 1 at the same address in the same cycle, so that port 1's
-  // decoder, sense path and output latch are tested with the March elements too. Port 1 is never selected
-  // in a self-test write cycle. Both words arrive together, and a port-1 word unequal to the port-0 word is
-  // one bit to the self-test, which registers it with port 0's word and sets this memory's fail bit. The
-  // self-test takes the port over while it runs; the engine is idle then and issues no staging reads.
+  // Each self-test read of port 0 also reads port 1 at the same address in the same cycle, never in a write
+  // cycle. March C- reads only solid backgrounds, so the port-1 word is reduced to all-zeros and all-ones
+  // bits beside port 1's pins, which face away from port 0's, and only those two bits reach the self-test.
   wire        port1_select;
   wire [8:0]  port1_select_address;
 
   // Port clocks
   // The memory model charges a full access for every clock edge, selected or not, so each port is
   // clocked only in the cycles that select it and in the cycle after, whose edge latches the port
-  // deselected. That keeps a port from waiting selected with its clock stopped. Self-test and both
-  // test modes keep every port clocked.
+  // deselected. That keeps a port from waiting selected with its clock stopped. The core reset sets the
+  // trailing registers, so a reset that lands after a selecting edge still gives the port its deselecting
+  // edges. Self-test and both test modes keep every port clocked.
   wire port0_clock;
   wire port1_clock;
   reg  port0_selected;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port0_selected <= 1'b0;
+      port0_selected <= 1'b1;
     end else begin
       port0_selected <= enable;
     end
@@ -69,11 +69,12 @@ module fold_sram_512x32 #(
 
       assign port1_select = test_active ? test_enable_port0 && !test_write : port1_enable;
       assign port1_select_address = test_active ? test_address : port1_address;
-      assign test_port1_mismatch = port1_read_data != port0_read_data;
+      assign test_port1_zeros = ~|port1_read_data;
+      assign test_port1_ones = &port1_read_data;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          port1_selected <= 1'b0;
+          port1_selected <= 1'b1;
         end else begin
           port1_selected <= port1_select;
         end
@@ -88,7 +89,8 @@ module fold_sram_512x32 #(
     end else begin : g_no_port1
       assign port1_select = 1'b0;
       assign port1_select_address = 9'd0;
-      assign test_port1_mismatch = 1'b0;
+      assign test_port1_zeros = 1'b0;
+      assign test_port1_ones = 1'b0;
       assign port1_clock = 1'b0;
     end
   endgenerate
