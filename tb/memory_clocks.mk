@@ -101,8 +101,19 @@ mutant_unused_clocked_files := fold_sram_512x32.v fold_sram_256x32.v
 mutant_unused_clocked_edit := s/assign port1_clock = 1'b0;/assign port1_clock = clk;/; s/\.clk1   (1'b0)/.clk1   (clk)/
 mutant_unused_clocked_tests := reset mission self_test scan
 
+# Trailing registers never loaded after the reset, which keeps the reset's edges but drops the trailing
+# edge after each selected cycle
+mutant_trailing_register_cleared_files := fold_sram_512x32.v fold_sram_256x32.v
+mutant_trailing_register_cleared_edit := s/_selected <= [a-z0-9_]*;/_selected <= 1'b0;/
+mutant_trailing_register_cleared_tests := mission
+
+# Trailing registers cleared by the core reset, which stops the port clocks through the reset
+mutant_reset_clears_files := fold_sram_512x32.v fold_sram_256x32.v
+mutant_reset_clears_edit := s/_selected <= 1'b1;/_selected <= 1'b0;/
+mutant_reset_clears_tests := reset mission self_test
+
 MEMORY_CLOCK_MUTANTS := ungated no_trailing_edge read_on_write_enable and_gate no_test_flag test_selects_only \
-  test_enable_low unused_clocked
+  test_enable_low unused_clocked trailing_register_cleared reset_clears
 
 define memory_clock_mutant
 .PHONY: memory-clock-mutant-$(1)

@@ -148,6 +148,7 @@ module memory_clocks_tb;
   wire [USED-1:0]   port_select_n;
   wire [UNUSED-1:0] unused_clock;
   wire              self_test_running = dut.u_self_test.running;
+  wire              core_rst_n = dut.core_rst_n;
   string            port_name [USED];
   string            unused_name [UNUSED];
 
@@ -277,11 +278,15 @@ module memory_clocks_tb;
 
   // Selects at the rising edge
   // The selects come from registers on clk, so here they still hold the value that the memory
-  // takes at this edge. The self-test flag is the gate's enable term as the latch holds it.
+  // takes at this edge. The self-test flag is the gate's enable term as the latch holds it. The
+  // core reset is sampled the same way, since its release comes from a synchronizer flop on clk.
   reg [USED-1:0] selected = '0;
   reg [USED-1:0] selected_before = '0;
   reg [USED-1:0] select_unknown = '0;
   reg running_at_edge = 1'b0;
+  reg reset_at_edge = 1'b0;
+  reg reset_before = 1'b0;
+  reg reset_unknown = 1'b0;
 
   always @(posedge clk) begin
     selected_before = selected;
@@ -290,12 +295,17 @@ module memory_clocks_tb;
       select_unknown[pin] = $isunknown(port_select_n[pin]);
     end
     running_at_edge = self_test_running === 1'b1;
+    reset_before = reset_at_edge;
+    reset_at_edge = core_rst_n === 1'b0;
+    reset_unknown = $isunknown(core_rst_n);
   end
 
   // Cycle check
   // Cycle k runs from the falling edge before rising edge k to the falling edge after it, so a
   // pulse that starts at rising edge k is counted in cycle k. In mission mode a port is clocked at
   // every edge that finds it selected, and at the edge after that, which latches it deselected.
+  // The core reset sets the trailing registers, so while it is asserted every port is clocked with
+  // csb high, and the first edge after the release is one more trailing edge.
   string phase_name [PHASES];
   integer phase = 0;
   integer phase_cycles [PHASES];
@@ -307,6 +317,9 @@ module memory_clocks_tb;
   integer edges [USED];
   integer selected_cycles [USED];
   integer trailing_cycles [USED];
+  integer reset_cycles [USED];
+  integer reset_trailing_cycles [USED];
+  integer reset_selects [USED];
   integer idle_cycles [USED];
   integer mismatches [USED];
   integer low_in_test [USED];
@@ -336,6 +349,9 @@ module memory_clocks_tb;
       edges[pin] = 0;
       selected_cycles[pin] = 0;
       trailing_cycles[pin] = 0;
+      reset_cycles[pin] = 0;
+      reset_trailing_cycles[pin] = 0;
+      reset_selects[pin] = 0;
       idle_cycles[pin] = 0;
       mismatches[pin] = 0;
       low_in_test[pin] = 0;
@@ -367,11 +383,23 @@ module memory_clocks_tb;
         end else begin
           if (select_unknown[pin])
             fail($sformatf("select of %s is unknown at the rising edge", port_name[pin]));
-          expected = selected[pin] || selected_before[pin] || running_at_edge;
-          if (selected[pin])
+          if (pin == 0 && reset_unknown)
+            fail($sformatf("core_rst_n is %b at the rising edge", core_rst_n));
+          expected = selected[pin] || selected_before[pin] || running_at_edge || reset_at_edge || reset_before;
+          if (reset_at_edge) begin
+            reset_cycles[pin]++;
+            if (selected[pin] || select_unknown[pin]) begin
+              reset_selects[pin]++;
+              if (reset_selects[pin] <= REPORT_LIMIT)
+                fail($sformatf("%s has csb %b while the core reset is asserted", port_name[pin],
+                               port_select_n[pin]));
+            end
+          end else if (selected[pin])
             selected_cycles[pin]++;
           else if (selected_before[pin])
             trailing_cycles[pin]++;
+          else if (reset_before)
+            reset_trailing_cycles[pin]++;
           else
             idle_cycles[pin]++;
           if (running_at_edge && !selected[pin] && pulses != 0)
@@ -382,9 +410,9 @@ module memory_clocks_tb;
         if (pulses != (expected ? 1 : 0)) begin
           mismatches[pin]++;
           if (mismatches[pin] <= REPORT_LIMIT)
-            fail($sformatf("%s pulsed %0d times, selected %b, selected a cycle before %b, self-test flag %b, test_mode %b, scan_en %b",
+            fail($sformatf("%s pulsed %0d times, selected %b, selected a cycle before %b, self-test flag %b, core reset %b, core reset a cycle before %b, test_mode %b, scan_en %b",
                            port_name[pin], pulses, selected[pin], selected_before[pin], running_at_edge,
-                           test_mode, scan_en));
+                           reset_at_edge, reset_before, test_mode, scan_en));
         end
         pulses_in_phase[pin] += pulses;
         if (selected[pin])
@@ -467,6 +495,8 @@ module memory_clocks_tb;
     end while (pready !== 1'b1 && waited < 2000);
     if (pready !== 1'b1)
       fail($sformatf("APB access to %h never completed", address));
+    if (!write && $isunknown(prdata))
+      fail($sformatf("APB read of %h returns unknown bits, prdata %b", address, prdata));
     read_data = prdata;
     error_flag = pslverr;
     @(posedge pclk);
@@ -732,7 +762,7 @@ module memory_clocks_tb;
   endtask
 
   // Reset run
-  // Every check holds from the first rising edge of clk, with both resets asserted since time 0.
+  // Every check holds from the first rising edge of clk, with both resets asserted before it.
   task automatic run_reset();
     next_phase("reset from power-up");
     #1;
@@ -860,11 +890,15 @@ module memory_clocks_tb;
                  port_name[pin], edges[pin], checked_cycles, low_in_test[pin], high_in_test[pin],
                  unknown_in_test[pin], mismatches[pin], glitches[pin]);
       else
-        $display("MEMORY CLOCKS %s %6d edges, %6d selected, %6d trailing, %6d idle, %0d pulses in self-test cycles with select high, %0d mismatches, %0d glitches",
+        $display("MEMORY CLOCKS %s %6d edges, %6d selected, %6d trailing, %6d idle, %6d in core reset, %0d trailing after it, %0d pulses in self-test cycles with select high, %0d mismatches, %0d glitches",
                  port_name[pin], edges[pin], selected_cycles[pin], trailing_cycles[pin], idle_cycles[pin],
-                 test_cycles_unselected[pin], mismatches[pin], glitches[pin]);
+                 reset_cycles[pin], reset_trailing_cycles[pin], test_cycles_unselected[pin], mismatches[pin],
+                 glitches[pin]);
       if (test == "mission" && (selected_cycles[pin] == 0 || trailing_cycles[pin] == 0 || idle_cycles[pin] == 0))
         fail($sformatf("%s was not selected, trailing and idle each at least once", port_name[pin]));
+      if (test == "reset" && (reset_cycles[pin] == 0 || reset_trailing_cycles[pin] != 1))
+        fail($sformatf("%s saw %0d core reset cycles and %0d trailing cycles after the release, expected some and 1",
+                       port_name[pin], reset_cycles[pin], reset_trailing_cycles[pin]));
       if (test == "scan" && (low_in_test[pin] == 0 || high_in_test[pin] == 0))
         fail($sformatf("%s did not see both select values in test mode", port_name[pin]));
     end
@@ -916,11 +950,19 @@ module memory_clocks_tb;
   endtask
 
   // Run
-  // Both resets fall from X at time 0, so that every flop on an asynchronous reset sees an
-  // asserting edge before the first clock edge.
+  // Both resets fall at 0.5 ns with test_mode high, so that the synchronizers pass the fall straight
+  // through and every flop on an asynchronous reset sees an asserting edge before the first clock edge.
+  // A reset held low from time 0 gives the two-state simulator no edge at all, because it starts the
+  // synchronizer outputs at 0, and the trailing registers would stay clear until the first clk edge.
   initial begin
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    test_mode = 1'b1;
+    #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
+    #0.25;
+    test_mode = 1'b0;
     void'($value$plusargs("test=%s", test));
     if (test == "scan") begin
       scan_run = 1'b1;
