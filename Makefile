@@ -392,7 +392,8 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 	  --mode $(foreach mode,func shift capture,constraints/fold_engine_$(mode).sdc)
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches issuer-lookup-bench memory-derate
+OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches issuer-lookup-bench \
+  port1-self-test-bench memory-derate
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \

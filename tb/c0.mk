@@ -61,3 +61,6 @@ c0-rtl-sim: $(C0)/patched $(C0)/design.json
 
 # Own bench of the issuer's tag lookup, which kills a mutant that the bench leaves
 include tb/issuer_lookup.mk
+
+# Own bench of the self-test on both read ports of the staging banks
+include tb/port1_self_test.mk
