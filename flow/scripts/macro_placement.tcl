@@ -164,7 +164,39 @@ foreach pattern {{u_registers[./]} {u_self_test[./]}} {
     puts "macro_placement: $count cells match $pattern for the band fence"
 }
 
-# Logic whose every load is in the fence joins it, cone by cone.
+# Logic whose every load is in the fence joins it, cone by cone, except logic that a memory's outputs
+# feed. That logic stays beside its memory, so that a reduction of a read word, such as the self-test's
+# port-1 check, takes its result into the fence and not the 32 read-data bits.
+set memory_fed [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+}
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$load getIoType] ne "INPUT" || [$master isBlock] || [$master isSequential]} continue
+            if {[dict exists $memory_fed [$inst getName]]} continue
+            dict set memory_fed [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+puts "macro_placement: [dict size $memory_fed] logic cells fed by memory outputs stay out of the band fence"
+
 set in_fence [dict create]
 foreach inst $members {
     dict set in_fence [$inst getName] 1
@@ -174,6 +206,7 @@ for {set pass 0} {$pass < 16} {incr pass} {
     set added 0
     foreach inst [$block getInsts] {
         if {[dict exists $in_fence [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $memory_fed [$inst getName]]} continue
         set loads 0
         set outside 0
         foreach iterm [$inst getITerms] {
