@@ -64,3 +64,6 @@ include tb/issuer_lookup.mk
 
 # Own bench of the self-test on both read ports of the staging banks
 include tb/port1_self_test.mk
+
+# Stuck-at classes of the memory clock gate enables, in mission mode and in the self-test
+include tb/gate_faults.mk
