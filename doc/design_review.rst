@@ -395,8 +395,13 @@ what C0 does about it and the run that covers it.
      - In test mode the gates are forced open and in self-test the flag forces them open, so a stuck
        gate enable escapes both, and the staging read port is never self-tested.
      - high
-     - Not closed. The gate enables are observed only in mission mode. This is listed as a weakness.
-     - none
+     - The staging read port is self-tested from release 2.1 (rows D1 to D3). The gate enables are
+       split by fault class under "Memory gate enables by fault class" below. Of the stuck-at faults
+       on the gate enable pin, the shared port enable and the trailing-edge register, each is seen by
+       mission mode, the self-test or scan, or costs power alone, except stuck-at-0 on the branch of the
+       port enable into the gate's OR, which fails the function in mission mode only. That class stays
+       open.
+     - ``make gate-fault-classes``; ``make port1-self-test-bench``
    * - C7
      - A register gate built from a workload breakdown can miss a rare load (a self-test clear, a
        sticky bit's set or clear).
@@ -419,8 +424,11 @@ what C0 does about it and the run that covers it.
    * - C10
      - A fast-corner factor on the memories' check arcs scales the hold requirement down.
      - medium
-     - The memories' hold times are negative (-0.056 ns), so the factor of 0.45 tightens them.
-     - ``make memory-derate`` on c0-13; sign-off hold
+     - The memories' hold times are negative (-0.056 ns), so a factor under 1 tightens them. Up to
+       release 2.0 the checks took 0.38. From release 2.1 they take the sign-off's 1.10, and the memory
+       clock pins carry 0.045 ns of extra hold uncertainty, which keeps every memory hold requirement at
+       least as tight as 0.38 did.
+     - ``make memory-derate`` (fails on 0.085 ns of pin uncertainty); sign-off sdc and hold
    * - C11
      - The saving rests on a model that charges an unselected edge like an access.
      - medium
@@ -449,3 +457,141 @@ what C0 does about it and the run that covers it.
      - low
      - No self-test result or handshake register is gated.
      - Sign-off crossings of c0-13; ``+test=self_test``
+
+Self-test of the staging read ports
+-----------------------------------
+
+Release 2.1 lets the self-test read port 1 of the staging banks. Before its first layout run, a fresh
+reviewer got the requirements whole, with their Style and Tools paragraphs and the project's rules, and the
+change (port 1 selected by the self-test at the test address in
+every read cycle, its word compared with port 0's in the wrapper, one mismatch bit a bank registered with
+the word) and tried to break it in self-test, mission mode, shift and capture, and core reset. It ran the
+bench, the memory clock benches, synthesis and probe simulations with forced faults. Rows D1 to D7 are its
+cases. D1 and D4 changed the RTL before the first layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - D1
+     - Port 1's outputs lie on the macro's far edge from port 0's, so a word compare needs 32 wires a
+       bank across or around a 416 um macro, through channels sized without them, in half a cycle.
+     - high
+     - The wrapper reduces the port-1 word to an all-zeros and an all-ones bit beside port 1's pins,
+       and the self-test checks them against the background. March C- reads only solid words, so the
+       coverage is the same, and 8 wires reach the self-test.
+     - ``make port1-self-test-bench``; sign-off routing and slack of c0-14
+   * - D2
+     - No test injects a memory fault, so the locked bench passes with the port-1 check removed, its
+       bits reordered or port 1 left unselected.
+     - medium
+     - An own bench forces stuck bits on port 1 and on port 0 of every staging bank and checks FAIL
+       exactly, in four and two states, with those mutants as negative checks.
+     - ``make port1-self-test-bench``, ``make port1-self-test-bench-negative``
+   * - D3
+     - A port 1 that is never read gives unknown fail bits in four states, which the benches' two-state
+       APB reads turn into 0.
+     - medium
+     - The own benches fail on any unknown APB read bit.
+     - ``make port1-self-test-bench`` and ``make memory-clock-benches`` (four states)
+   * - D4
+     - A core reset that lands just after a selecting edge clears the trailing registers, so the port
+       waits selected with its clock stopped until the next access.
+     - low
+     - The core reset sets the trailing registers, so every used port is clocked deselected through the
+       reset and stops one edge after the release.
+     - ``make memory-clock-benches`` (reset and mission, four and two states)
+   * - D5
+     - The documents still describe a self-test of port 0 alone.
+     - low
+     - Specification (C0), interface (Self-test) and row C6 describe the port-1 test.
+     - Documents
+   * - D6
+     - Port 1 is tested only while port 0 reads the same word, never while port 0 writes another word,
+       which is the mission's pattern.
+     - low
+     - Accepted and stated in the specification. A read of port 1 in the write cycles of the March
+       elements would cover it, and is not made.
+     - none
+   * - D7
+     - The port-1 reductions switch on every mission staging read, although only the self-test uses
+       them.
+     - low
+     - Accepted. They are two 32-input trees a bank, and their power is in the workload figure.
+     - Sign-off power of c0-14
+
+
+Memory gate enables by fault class
+----------------------------------
+
+Row C6 is split here by fault class. Each memory port gate has three nets in question: the gate's enable
+pin (the OR of the port enable, the trailing-edge register and the self-test flag), the port enable that
+also forms csb through the self-test multiplexer, and the trailing-edge register. Mission mode and the
+self-test were run with the net forced in a copy of the RTL on five ports (heap, bitmap, staging write and
+read, group map), by ``make gate-fault-classes``, which runs six of the locked bench's tests and an own
+self-test bench for each fault and compares the table with ``tb/gate_faults_expected.tsv``. Scan capture
+is by reasoning from the final netlist of c0-14: the gate's test enable is test_mode, so scan never sees
+its enable pin, and the trailing-edge register is a scan flop whose D pin takes the multiplexed enable.
+No ATPG was run. The results are the same on all five ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stuck at
+     - Mission (bench)
+     - Self-test (bench)
+     - Scan capture (reasoning)
+     - Escapes both tests, and its cost
+   * - Gate enable pin
+     - 0
+     - fails
+     - fails (the port gets no edge)
+     - not seen
+     - no
+   * - Gate enable pin
+     - 1
+     - passes
+     - passes
+     - not seen
+     - yes, power alone (the port is clocked every cycle)
+   * - Port enable, wrapper input
+     - 0
+     - fails
+     - passes (the multiplexer bypasses it)
+     - seen at the trailing register's D pin
+     - no
+   * - Port enable, wrapper input
+     - 1
+     - passes (extra reads)
+     - passes
+     - seen at the trailing register's D pin
+     - no
+   * - Trailing-edge register
+     - 0
+     - passes
+     - passes
+     - output seen in shift, its branch into the OR not seen
+     - the OR branch, with no cost the model shows (the port waits selected)
+   * - Trailing-edge register
+     - 1
+     - passes
+     - passes
+     - output seen in shift, its branch into the OR not seen
+     - the OR branch, power alone
+   * - Port enable, branch into the OR alone
+     - 0
+     - fails by reasoning (the first access of each burst has no edge)
+     - passes by reasoning (the self-test flag opens the gate)
+     - not seen
+     - yes, a function failure that only mission mode shows
+
+The last row was found by reasoning and not forced, because the bench forces the wrapper's input, which
+also feeds the multiplexer. It is the one class that fails the function while neither the self-test nor
+scan sees it. An observation flop on each gate's enable pin, in a chain, would let scan see it. That logic
+is not in release 2.1 and the class is listed as open. The power-alone classes get no logic.

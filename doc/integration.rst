@@ -86,7 +86,8 @@ the strap ends.
 Power by group
 ~~~~~~~~~~~~~~
 
-The workload draws 72.7 mW at tt on C0 (run c0-13), against 88.9 mW on A0 (route-8). ``make
+The workload draws 73.9 mW at tt on C0 of release 2.1 (run c0-14) and drew 72.7 mW on release 2.0's
+c0-13, against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
 
@@ -96,39 +97,51 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
    * - Group
      - A0, route-8 (mW)
      - C0, c0-13 (mW)
+     - C0, c0-14 (mW)
    * - Memory clock pins
      - 26.29
      - 13.05
+     - 13.06
    * - Memory outputs and leakage
      - 0.28
      - 0.27
+     - 0.27
    * - Memory allowance of the limits (9 x 3 mW)
+     - 27.00
      - 27.00
      - 27.00
    * - Clock tree
      - 8.80
      - 7.82
+     - 8.41
    * - Clock gates
      - 0.12
      - 0.17
+     - 0.18
    * - Registers
      - 9.96
      - 8.30
+     - 8.36
    * - Spare cells
      - 0.70
+     - 0.49
      - 0.49
    * - Repair buffers
      - 13.81
      - 13.59
+     - 13.93
    * - Logic
      - 1.03
      - 1.07
+     - 1.35
    * - Port buffers
      - 0.94
+     - 0.91
      - 0.91
    * - Total
      - 88.93
      - 72.67
+     - 73.95
 
 In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
 group map, although the workload selects the heap banks and the group map in 0.04% of cycles, the bitmap
@@ -137,6 +150,10 @@ and group-map ports draw about 2 uW each, the bitmap ports 0.15 and 0.20 mW, and
 each. The self-test read register and the heap's entry registers, clocked every cycle in A0 while they held,
 have gates of their own, which takes about 1.7 mW off the registers, and the least spare cover takes 30
 groups out.
+
+Release 2.1 (c0-14) draws 1.28 mW more than c0-13. The clock tree takes 0.59 mW of it, with 105 more tree
+cells for a placement that changed with the band fence, the logic 0.29 mW, most of it the staging banks'
+port-1 reductions, which switch with every mission read, and the repair buffers 0.34 mW.
 
 The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
 selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving

@@ -279,10 +279,13 @@ setup slack at ss after routing (run route-4), and the testbench reaches 100% of
 branches. From here on, an RTL change needs a reason from a report, a review finding or a failing test,
 and is recorded with it in the runs table.
 
-C0's RTL is frozen at commit ec643f3, after its first full pass (run c0-trial: routed, the whole sign-off
-and 73.2 mW on the workload). It has 13,303 synthesized cells, 120 more than A0's: B0's two changes, the 13
-memory port gates with their trailing-edge registers, and the two register gates, less the self-test
-read register's 288 load multiplexers.
+C0's RTL was frozen at commit ec643f3, after its first full pass (run c0-trial: routed, the whole sign-off
+and 73.2 mW on the workload). Its sign-off counted 13,334 synthesized cells (run c0-13), 151 more than A0's
+13,183: B0's two changes, the 13 memory port gates with their trailing-edge registers, and the two register
+gates, less the self-test read register's 288 load multiplexers. Release 2.1 changed the RTL once more, for
+a finding of a review, at commits bbbcab5 and bab5422: the self-test of the staging banks' read ports and
+the trailing-edge registers set by the core reset. Its sign-off counts 13,496 synthesized cells (run
+c0-14).
 
 The frozen netlist places at 295,782 um2 of standard cells, with scan flops, spares, repair buffers and
 taps (floorplan check on run route-4). At 45%, that needs 657,293 um2 of placeable area. The macros with

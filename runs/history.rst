@@ -227,3 +227,22 @@ release 1.2's commit ``3264c55``.
 C0's first layouts (runs c0-1 to c0-10) stopped before detailed routing on a few gcell edges over capacity,
 at the band fence's east side and over the banks. The fence now takes the logic that feeds only its units,
 and met5 keeps its full track count in global routing. c0-13 is the released layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is a late change to C0 for what a reading of release 2.0 found. The self-test now reads port 1
+of the staging banks with every port-0 read. Port 1 is the port from which the destination stream reads
+every group, and until then no test selected it. A fresh review of the first version, which compared the
+two ports' words in the wrapper, showed that port 1's pins face away from port 0's, so each wrapper now
+reduces the port-1 word to an all-zeros and an all-ones bit beside its pins, and the self-test checks them
+against the March background. The same review showed a core reset stopping a port's clock with the port
+still selected, so the core reset now sets the trailing-edge registers. The stuck-at faults of the memory
+clock gate enables were sorted by what sees them (design review, Memory gate enables by fault class).
+
+The memories' hold checks now take the sign-off's early check factor of 1.10 with 0.045 ns of extra hold
+uncertainty at the memory clock pins, as tight as the former 0.38, so the constraint check passes and its
+tool row is gone. The first layouts (c0-14a to c0-14c) stopped at the last global route, because the band
+fence pulled the port-1 reductions to the middle of the band. Logic fed by memory outputs now stays beside
+its memory, and c0-14 is the released layout. ``make signoff`` also rebuilds release 1.2 from its commit
+(run rel12-rebuild), whose A0 and B0 come out byte for byte as route-8 and b0-5.
