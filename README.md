@@ -108,7 +108,7 @@ The test command, which `.ci/run` calls, is
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
 synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early
 sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run. On a
-fresh clone of commit `f6911c3` with an empty HOME it took 14.6 minutes (7 passed, 0 failed, run ci-2.1a).
+fresh clone of commit `cfb9ca5` with an empty HOME it took 12.9 minutes (7 passed, 0 failed, run ci-2.1b).
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
