@@ -245,4 +245,5 @@ uncertainty at the memory clock pins, as tight as the former 0.38, so the constr
 tool row is gone. The first layouts (c0-14a to c0-14c) stopped at the last global route, because the band
 fence pulled the port-1 reductions to the middle of the band. Logic fed by memory outputs now stays beside
 its memory, and c0-14 is the released layout. ``make signoff`` also rebuilds release 1.2 from its commit
-(run rel12-rebuild), whose A0 and B0 come out byte for byte as route-8 and b0-5.
+(run rel12-rebuild), whose A0 and B0 come out byte for byte as route-8 and b0-5. A whole ``make signoff`` from a clean checkout (run rel-2.1) rebuilt C0 and
+release 1.2 with the same final layouts and figures, and CI passed on a fresh clone (run ci-2.1b).

@@ -54,8 +54,10 @@ costs the silicon less would make it smaller. The power by group is in the integ
 
 ## Release
 
-This is release 2.1, a late change to C0 (run c0-14), with the hand-off views of `make views`. Its whole
-sign-off ends in SIGNOFF OPEN with 28 checks passed, so C0 is not signed off. Timing in every mode and
+This is release 2.1, a late change to C0 (run c0-14), with the hand-off views of `make views`. A whole
+`make signoff` from a clean checkout of commit `4b8036d` (run rel-2.1, 54.4 minutes) rebuilt the same final
+DEF and netlist of C0 and the figures above, and rebuilt release 1.2 with the final DEFs and netlists of
+route-8 and b0-5. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed, so C0 is not signed off. Timing in every mode and
 corner, the constraint check, the electrical limits, routing, DRC, LVS, equivalence, the bench, coverage,
 mutants, power and drop are closed, and so are the own checks of C0. What changed from release 2.0:
 
