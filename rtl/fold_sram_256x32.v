@@ -36,9 +36,21 @@ module fold_sram_256x32 (
     end
   end
 
+  // Gate enable observation, on a scan chain for the stuck port enable branch into the OR
+  wire port0_gate_enable = port0_enable || port0_selected || test_active;
+  (* keep *) reg port0_gate_observed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_gate_observed <= 1'b0;
+    end else begin
+      port0_gate_observed <= port0_gate_enable;
+    end
+  end
+
   fold_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (port0_enable || port0_selected || test_active),
+    .enable      (port0_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (port0_clock)
   );

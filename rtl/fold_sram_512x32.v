@@ -55,9 +55,24 @@ module fold_sram_512x32 #(
     end
   end
 
+  // Gate enable observation
+  // A port enable branch into the gate's OR that is stuck at 0 drops the first edge of every access in
+  // mission mode, while the self-test holds the gate open and scan forces it. A register on each gate
+  // enable puts the OR on a scan chain, so capture sees that fault. It loads nothing in the function.
+  wire port0_gate_enable = port0_enable || port0_selected || test_active;
+  (* keep *) reg port0_gate_observed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_gate_observed <= 1'b0;
+    end else begin
+      port0_gate_observed <= port0_gate_enable;
+    end
+  end
+
   fold_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (port0_enable || port0_selected || test_active),
+    .enable      (port0_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (port0_clock)
   );
@@ -65,7 +80,9 @@ module fold_sram_512x32 #(
   // An unused read port gets no clock, so it adds no sink to the clock tree.
   generate
     if (PORT1_USED) begin : g_port1
-      reg port1_selected;
+      reg  port1_selected;
+      wire port1_gate_enable = port1_enable || port1_selected || test_active;
+      (* keep *) reg port1_gate_observed;
 
       assign port1_select = test_active ? test_enable_port0 && !test_write : port1_enable;
       assign port1_select_address = test_active ? test_address : port1_address;
@@ -80,9 +97,17 @@ module fold_sram_512x32 #(
         end
       end
 
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port1_gate_observed <= 1'b0;
+        end else begin
+          port1_gate_observed <= port1_gate_enable;
+        end
+      end
+
       fold_clock_gate u_port1_gate (
         .clk         (clk),
-        .enable      (port1_enable || port1_selected || test_active),
+        .enable      (port1_gate_enable),
         .test_enable (test_mode),
         .gated_clk   (port1_clock)
       );
