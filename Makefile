@@ -92,7 +92,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 export FOLD_FLOORPLAN ?= rows
 # Width of the channels between the banks of a row, halos included
 export FOLD_BANK_CHANNEL ?= 60
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl fastroute.tcl io_pins_hook.tcl after_pdn.tcl channel_rows.tcl scan_swap.tcl tie_padding.tcl \
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl keep_observation.tcl fastroute.tcl io_pins_hook.tcl after_pdn.tcl channel_rows.tcl scan_swap.tcl tie_padding.tcl \
   $(if $(filter grid,$(FOLD_FLOORPLAN)),grid_plan.tcl macro_placement_grid.tcl io_pins_grid.tcl pdn_grid.tcl,macro_placement.tcl io_pins.tcl pdn.tcl))
 
 # The grid outline is the 45% outline of the frozen netlist, whose placed area (scan flops, spares,

@@ -50,6 +50,7 @@ export PDN_TCL = $(SCRIPTS)/pdn.tcl
 endif
 export FOOTPRINT_TCL = $(SCRIPTS)/io_pins_hook.tcl
 export POST_PDN_TCL = $(SCRIPTS)/after_pdn.tcl
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/keep_observation.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 
 # Placement

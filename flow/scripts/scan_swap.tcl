@@ -51,6 +51,7 @@ foreach flop $flops {
     }
   }
 
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $twin $name]
   $scan_inst setOrient $orient
