@@ -344,6 +344,14 @@ scan-shift: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan_shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) \
 	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt SCAN_SHIFT_LOG=$(BUILD)/dft/scan_shift_final.log
 
+# Gate enable observation registers of the final netlist, and the broken copies that the check must fail
+.PHONY: observation-check observation-check-negative
+observation-check: $(FINAL_NETLIST)
+	python3 checks/observation_check.py $(FINAL_NETLIST) $(BUILD)/flow/scan_chains.txt
+
+observation-check-negative: $(FINAL_NETLIST)
+	tests/cases/bad_observation.sh $(FINAL_NETLIST) $(BUILD)/flow/scan_chains.txt $(BUILD)/cases/observation
+
 reset-sim: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(SYNTH_NETLIST) \
 	  RESET_SIM_LOG=$(BUILD)/reset_sim/synth.log
@@ -392,7 +400,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 	  --mode $(foreach mode,func shift capture,constraints/fold_engine_$(mode).sdc)
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift reset-sim em-check memory-clock-benches issuer-lookup-bench \
+OWN_CHECKS := floorplan-check spare-check scan-shift observation-check reset-sim em-check memory-clock-benches issuer-lookup-bench \
   port1-self-test-bench gate-fault-classes memory-derate
 own-checks:
 	@failed=0; \
