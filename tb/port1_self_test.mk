@@ -4,7 +4,7 @@
 PORT1_TEST = $(BUILD)/port1_self_test
 PORT1_TEST_TOP := port1_self_test_tb
 PORT1_TEST_BENCH := tb/port1_self_test_tb.sv
-PORT1_TEST_TESTS := clean port1_stuck port0_stuck
+PORT1_TEST_TESTS := clean port1_stuck port0_stuck port1_address
 
 .PHONY: port1-self-test-bench port1-self-test-bench-negative port1-self-test-rtl-runs
 
@@ -66,13 +66,34 @@ port1-self-test-bench: port1-self-test-rtl-runs
 	test "$$runs" -eq $$((2 * $(words $(PORT1_TEST_TESTS)))) && test "$$failed" -eq 0
 
 # Mutants
-# Each copies the RTL, applies one sed edit to the file named, and must make the port1_stuck test fail
-# with the bench's FAIL line in both simulators. An edit that changes nothing stops the target, and a run
-# counts only where the same test passes on the RTL in this make call.
+# Each copies the RTL and applies one sed edit to the file named. A mutant is caught when one test ends
+# with the bench's FAIL line in both simulators, and a run counts only where the same test passes on the
+# RTL in this make call. An edit that changes nothing stops the target.
+PORT1_TEST_MUTANT_TESTS := port1_stuck port1_address
 
 # Wrapper's all-zeros and all-ones bits tied high, so every port-1 word looks solid in either background
 port1_mutant_tied_file := fold_sram_512x32.v
 port1_mutant_tied_edit := s/assign test_port1_zeros = ~|port1_read_data;/assign test_port1_zeros = 1'b1;/; s/assign test_port1_ones = &port1_read_data;/assign test_port1_ones = 1'b1;/
+
+# Wrapper's all-zeros bit tied high
+port1_mutant_zeros_high_file := fold_sram_512x32.v
+port1_mutant_zeros_high_edit := s/assign test_port1_zeros = ~|port1_read_data;/assign test_port1_zeros = 1'b1;/
+
+# Wrapper's all-ones bit tied high
+port1_mutant_ones_high_file := fold_sram_512x32.v
+port1_mutant_ones_high_edit := s/assign test_port1_ones = &port1_read_data;/assign test_port1_ones = 1'b1;/
+
+# All-zeros bit of staging bank 0 alone tied high, as the self-test sees it
+port1_mutant_bank0_zeros_high_file := fold_engine.v
+port1_mutant_bank0_zeros_high_edit := s/\.port1_zeros *(stage_port1_zeros)/.port1_zeros (stage_port1_zeros | 4'b0001)/
+
+# All-ones bit of staging bank 3 alone tied high, as the self-test sees it
+port1_mutant_bank3_ones_high_file := fold_engine.v
+port1_mutant_bank3_ones_high_edit := s/\.port1_ones *(stage_port1_ones)/.port1_ones (stage_port1_ones | 4'b1000)/
+
+# Self-test takes either solid word as good, whatever the background
+port1_mutant_either_solid_file := fold_self_test.v
+port1_mutant_either_solid_edit := s/port1_solid = expect_ones ? port1_ones_register : port1_zeros_register;/port1_solid = port1_ones_register | port1_zeros_register;/
 
 # Self-test ignores the port-1 bits
 port1_mutant_ignored_file := fold_self_test.v
@@ -90,9 +111,12 @@ port1_mutant_unselected_edit := s/assign port1_select = test_active ? test_enabl
 port1_mutant_address_file := fold_sram_512x32.v
 port1_mutant_address_edit := s/assign port1_select_address = test_active ? test_address : port1_address;/assign port1_select_address = port1_address;/
 
-PORT1_TEST_MUTANTS := tied ignored shifted unselected address
+PORT1_TEST_MUTANTS := tied zeros_high ones_high bank0_zeros_high bank3_ones_high either_solid ignored shifted \
+  unselected address
 
-# $(call port1_test_mutant,NAME) checks one mutant and counts it in the shell variable missed.
+# $(call port1_test_mutant,NAME) checks one mutant and counts it in the shell variable missed. Each test
+# is listed once for every simulator in which it caught the mutant, so uniq -d keeps those that caught it
+# in both.
 define port1_test_mutant
 folder=$(PORT1_TEST)/mutants/$(1); \
 rm -rf $$folder && mkdir -p $$folder/rtl && cp $(RTL) $$folder/rtl/; \
@@ -100,21 +124,26 @@ sed -i -e "$(port1_mutant_$(1)_edit)" $$folder/rtl/$(port1_mutant_$(1)_file); \
 if diff -u rtl/$(port1_mutant_$(1)_file) $$folder/rtl/$(port1_mutant_$(1)_file) > $$folder/edit.diff; then \
   echo "mutant $(1): the edit does not change $(port1_mutant_$(1)_file)"; exit 1; \
 fi; \
-$(call port1_test_runs,$(addprefix $(PORT1_TEST)/mutants/$(1)/rtl/,$(notdir $(RTL))),$(PORT1_TEST)/mutants/$(1)/runs,port1_stuck); \
+$(call port1_test_runs,$(addprefix $(PORT1_TEST)/mutants/$(1)/rtl/,$(notdir $(RTL))),$(PORT1_TEST)/mutants/$(1)/runs,$(PORT1_TEST_MUTANT_TESTS)); \
 $(call port1_test_verdicts,$(PORT1_TEST)/mutants/$(1)/runs/runs) > $$folder/verdicts; \
-caught=0; \
+caught_by=""; \
 while read -r verdict test simulator detail; do \
   base=$$(awk -v test=$$test -v simulator=$$simulator '$$2 == test && $$3 == simulator { print $$1 }' \
     $(PORT1_TEST)/rtl/verdicts); \
   if [ "$$base" != PASS ]; then \
-    echo "MISSED $(1) by $$test $$simulator not judged, the bench does not pass on the RTL"; \
+    echo "  $(1) $$test $${simulator%:} not judged, the test does not pass on the RTL"; \
   elif [ "$$verdict" = FAIL ] && [[ "$$detail" != "did not run"* ]]; then \
-    echo "caught $(1) by $$test $$simulator $$detail"; caught=$$((caught + 1)); \
+    echo "  $(1) $$test $${simulator%:} fails: $$detail"; caught_by="$$caught_by $$test"; \
   else \
-    echo "MISSED $(1) by $$test $$simulator $$verdict $$detail"; \
+    echo "  $(1) $$test $${simulator%:} $$verdict"; \
   fi; \
 done < $$folder/verdicts; \
-if [ $$caught -ne 2 ]; then missed=$$((missed + 1)); fi
+killers=$$(tr ' ' '\n' <<< "$$caught_by" | sed '/^$$/d' | sort | uniq -d | xargs); \
+if [ -n "$$killers" ]; then \
+  echo "caught $(1) by $$killers"; \
+else \
+  echo "MISSED $(1): no test fails in both simulators"; missed=$$((missed + 1)); \
+fi
 endef
 
 port1-self-test-bench-negative: port1-self-test-rtl-runs

@@ -14,6 +14,7 @@ module port1_self_test_tb;
   localparam integer DONE_CYCLES = MARCH_CYCLES + 2;
 
   localparam integer BANKS = 4;
+  localparam integer READ_ELEMENTS = 5;
   localparam integer FIRST_STAGE_FAIL_BIT = 4;
   localparam integer CYCLE_LIMIT = 200000;
   localparam integer REPORT_LIMIT = 4;
@@ -153,6 +154,55 @@ module port1_self_test_tb;
   assign port1_address[2] = dut.u_stage_bank2.u_macro.addr1;
   assign port1_address[3] = dut.u_stage_bank3.u_macro.addr1;
 
+  wire [31:0] port1_data [BANKS];
+
+  assign port1_data[0] = dut.u_stage_bank0.u_macro.dout1;
+  assign port1_data[1] = dut.u_stage_bank1.u_macro.dout1;
+  assign port1_data[2] = dut.u_stage_bank2.u_macro.dout1;
+  assign port1_data[3] = dut.u_stage_bank3.u_macro.dout1;
+
+  // Port-1 address faults
+  // In a faulty run one bank's addr1 bit is forced at the macro pin, so port 1 reads the address with that
+  // bit stuck. Bank 0's bit 0 makes port 1 read the word that port 0 wrote in the cycle before.
+  integer address_fault_bank = -1;
+  reg     address_stuck_value = 1'b0;
+  localparam integer BANK0_ADDRESS_BIT = 0;
+  localparam integer BANK1_ADDRESS_BIT = 4;
+  localparam integer BANK2_ADDRESS_BIT = 8;
+  localparam integer BANK3_ADDRESS_BIT = 6;
+
+  function automatic integer address_bit(input integer bank);
+    case (bank)
+      0: address_bit = BANK0_ADDRESS_BIT;
+      1: address_bit = BANK1_ADDRESS_BIT;
+      2: address_bit = BANK2_ADDRESS_BIT;
+      default: address_bit = BANK3_ADDRESS_BIT;
+    endcase
+  endfunction
+
+  function automatic bit [8:0] port1_expected_address(input integer bank, input bit [8:0] address);
+    port1_expected_address = address;
+    if (bank == address_fault_bank)
+      port1_expected_address[address_bit(bank)] = address_stuck_value;
+  endfunction
+
+  // A stuck address bit turns address a into a'. Port 1 reads the other background wherever the element
+  // has already passed a', which then holds the value that the element writes. Stuck at 0 gives a' < a,
+  // passed in the two ascending read-write elements, and stuck at 1 gives a' > a, passed in the two
+  // descending ones. Either way that is 256 words in each of the two elements, and none in up r0.
+  function automatic integer predicted_other(input integer bank, input integer element);
+    bit [8:0] faulty;
+    predicted_other = 0;
+    if (bank == address_fault_bank && element < 4) begin
+      for (int address = 0; address < WORDS; address++) begin
+        faulty = address[8:0];
+        faulty[address_bit(bank)] = address_stuck_value;
+        if (element < 2 ? faulty < address[8:0] : faulty > address[8:0])
+          predicted_other++;
+      end
+    end
+  endfunction
+
   // SELF_TEST.RUNNING and SELF_TEST.DONE at their source
   wire self_test_running = dut.u_self_test.running;
   wire self_test_done = dut.u_self_test.done;
@@ -170,7 +220,8 @@ module port1_self_test_tb;
   // Accesses at the rising edge
   // The selects come from registers on clk, so here they still hold the values that the memory takes
   // at this edge. Every port-0 read must come with a port-1 read at the same address, and port 1 must
-  // be selected in no other cycle.
+  // be selected in no other cycle. The word of a port-1 read comes after the falling edge and is taken
+  // at the next rising edge, before the memory model clears dout1. Read elements 1 and 3 expect ones.
   bit     counting = 0;
   integer port0_reads [BANKS];
   integer port0_writes [BANKS];
@@ -181,13 +232,24 @@ module port1_self_test_tb;
   integer unknown_selects [BANKS];
   integer first_access [BANKS];
   integer last_access [BANKS];
+  bit     port1_pending [BANKS];
+  integer port1_element [BANKS];
+  integer other_background [BANKS][READ_ELEMENTS];
 
   always @(posedge clk) begin
     integer edge_number;
     bit reading;
+    bit [31:0] background;
     edge_number = cycle + 1;
     if (counting) begin
       for (int bank = 0; bank < BANKS; bank++) begin
+        if (port1_pending[bank]) begin
+          background = {32{port1_element[bank] % 2 == 1}};
+          if (port1_data[bank] === ~background)
+            other_background[bank][port1_element[bank]]++;
+          port1_pending[bank] = 0;
+        end
+
         if ($isunknown(port0_select_n[bank]) || $isunknown(port1_select_n[bank]) ||
             (port0_select_n[bank] === 1'b0 && $isunknown(port0_write_n[bank]))) begin
           unknown_selects[bank]++;
@@ -207,16 +269,22 @@ module port1_self_test_tb;
         end
         if (port1_select_n[bank] === 1'b0) begin
           port1_reads[bank]++;
+          if (reading) begin
+            port1_pending[bank] = 1;
+            port1_element[bank] = (port0_reads[bank] - 1) / WORDS < READ_ELEMENTS ?
+                                  (port0_reads[bank] - 1) / WORDS : READ_ELEMENTS - 1;
+          end
           if (!reading) begin
             port1_extra[bank]++;
             if (port1_extra[bank] <= REPORT_LIMIT)
               fail($sformatf("staging bank %0d: port 1 read in a cycle without a port-0 read (csb0 %b, web0 %b)",
                              bank, port0_select_n[bank], port0_write_n[bank]));
-          end else if (port1_address[bank] !== port0_address[bank]) begin
+          end else if (port1_address[bank] !== port1_expected_address(bank, port0_address[bank])) begin
             address_errors[bank]++;
             if (address_errors[bank] <= REPORT_LIMIT)
-              fail($sformatf("staging bank %0d: port 1 reads address %0d, port 0 address %0d", bank,
-                             port1_address[bank], port0_address[bank]));
+              fail($sformatf("staging bank %0d: port 1 reads address %0d, port 0 address %0d, expected %0d", bank,
+                             port1_address[bank], port0_address[bank],
+                             port1_expected_address(bank, port0_address[bank])));
           end
         end else if (reading) begin
           port1_misses[bank]++;
@@ -371,7 +439,8 @@ module port1_self_test_tb;
 
   // One self-test
   // The access counts and the cycle of DONE do not depend on the memory contents, so every run checks
-  // them, faulty or not.
+  // them, faulty or not. Every run also checks how many port-1 words of the other background each read
+  // element gave, which is none unless an address bit is stuck.
   task automatic self_test_run(input string name, input bit [8:0] expected_fail);
     bit [31:0] data;
     bit [31:0] result;
@@ -395,6 +464,9 @@ module port1_self_test_tb;
       unknown_selects[bank] = 0;
       first_access[bank] = -1;
       last_access[bank] = -1;
+      port1_pending[bank] = 0;
+      for (int element = 0; element < READ_ELEMENTS; element++)
+        other_background[bank][element] = 0;
     end
     running_edge = -1;
     running_cycles = 0;
@@ -442,6 +514,20 @@ module port1_self_test_tb;
                        name, bank, first_access[bank], last_access[bank], running_edge));
     end
 
+    // Port-1 words of the other background
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int element = 0; element < READ_ELEMENTS; element++) begin
+        if (other_background[bank][element] != predicted_other(bank, element))
+          fail($sformatf("%s: staging bank %0d port 1 read the other background in %0d words of read element %0d, expected %0d",
+                         name, bank, other_background[bank][element], element, predicted_other(bank, element)));
+      end
+    end
+    if (address_fault_bank >= 0)
+      $display("PORT1 SELF-TEST run %s: port 1 read the other background in %0d, %0d, %0d, %0d and %0d words of the five read elements",
+               name, other_background[address_fault_bank][0], other_background[address_fault_bank][1],
+               other_background[address_fault_bank][2], other_background[address_fault_bank][3],
+               other_background[address_fault_bank][4]);
+
     // Cycle count
     if (running_edge < 0 || done_edge - running_edge != DONE_CYCLES || running_cycles != DONE_CYCLES)
       fail($sformatf("%s: DONE set %0d cycles after the self-test flag rose (flag high for %0d), expected %0d",
@@ -453,9 +539,10 @@ module port1_self_test_tb;
   endtask
 
   // Faulty runs
-  // Banks 1 and 2 get both stuck values, banks 0 and 3 one each. A fault-free run follows, whose FAIL
-  // must be clear again.
-  localparam integer FAULTS = 6;
+  // Every bank gets both stuck values, because a bank's all-zeros bit tied high hides only a port-1 bit
+  // stuck at 1, and its all-ones bit only one stuck at 0. A fault-free run follows, whose FAIL must be
+  // clear again.
+  localparam integer FAULTS = 8;
   integer fault_bank [FAULTS];
   bit     fault_value [FAULTS];
 
@@ -472,6 +559,10 @@ module port1_self_test_tb;
     fault_value[4] = 1'b0;
     fault_bank[5] = 3;
     fault_value[5] = 1'b1;
+    fault_bank[6] = 0;
+    fault_value[6] = 1'b1;
+    fault_bank[7] = 3;
+    fault_value[7] = 1'b0;
   end
 
   task automatic run_stuck(input bit port1);
@@ -486,6 +577,41 @@ module port1_self_test_tb;
       force_stuck(port1, bank);
       self_test_run(name, expected);
       release_stuck(port1, bank);
+    end
+    self_test_run("no fault after the faulty runs", 9'd0);
+  endtask
+
+  task automatic force_address(input integer bank);
+    case (bank)
+      0: force dut.u_stage_bank0.u_macro.addr1[BANK0_ADDRESS_BIT] = address_stuck_value;
+      1: force dut.u_stage_bank1.u_macro.addr1[BANK1_ADDRESS_BIT] = address_stuck_value;
+      2: force dut.u_stage_bank2.u_macro.addr1[BANK2_ADDRESS_BIT] = address_stuck_value;
+      default: force dut.u_stage_bank3.u_macro.addr1[BANK3_ADDRESS_BIT] = address_stuck_value;
+    endcase
+  endtask
+
+  task automatic release_address(input integer bank);
+    case (bank)
+      0: release dut.u_stage_bank0.u_macro.addr1[BANK0_ADDRESS_BIT];
+      1: release dut.u_stage_bank1.u_macro.addr1[BANK1_ADDRESS_BIT];
+      2: release dut.u_stage_bank2.u_macro.addr1[BANK2_ADDRESS_BIT];
+      default: release dut.u_stage_bank3.u_macro.addr1[BANK3_ADDRESS_BIT];
+    endcase
+  endtask
+
+  // Every bank gets its address bit stuck at 0 and then at 1, and a fault-free run follows.
+  task automatic run_address();
+    string name;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int value = 0; value < 2; value++) begin
+        name = $sformatf("bank %0d addr1[%0d] stuck at %0d", bank, address_bit(bank), value);
+        address_fault_bank = bank;
+        address_stuck_value = value[0];
+        force_address(bank);
+        self_test_run(name, 9'd1 << (FIRST_STAGE_FAIL_BIT + bank));
+        release_address(bank);
+        address_fault_bank = -1;
+      end
     end
     self_test_run("no fault after the faulty runs", 9'd0);
   endtask
@@ -515,6 +641,7 @@ module port1_self_test_tb;
       "clean": self_test_run("no fault", 9'd0);
       "port1_stuck": run_stuck(1'b1);
       "port0_stuck": run_stuck(1'b0);
+      "port1_address": run_address();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
