@@ -63,7 +63,7 @@ memory-clock-benches:
 
 # Gate enables tied high, which clocks every port in every cycle as A0 did
 mutant_ungated_files := fold_sram_512x32.v fold_sram_256x32.v
-mutant_ungated_edit := s/(port0_enable || port0_selected || test_active)/(1'b1)/
+mutant_ungated_edit := s/port0_gate_enable = port0_enable || port0_selected || test_active;/port0_gate_enable = 1'b1;/
 mutant_ungated_tests := reset mission
 
 # No trailing edge after the last selected cycle
@@ -73,7 +73,7 @@ mutant_no_trailing_edge_tests := mission
 
 # Staging read ports gated by the write enable
 mutant_read_on_write_enable_files := fold_sram_512x32.v
-mutant_read_on_write_enable_edit := s/(port1_enable || port1_selected || test_active)/(port0_enable || port0_selected || test_active)/
+mutant_read_on_write_enable_edit := s/port1_gate_enable = port1_enable || port1_selected || test_active;/port1_gate_enable = port0_enable || port0_selected || test_active;/
 mutant_read_on_write_enable_tests := mission
 
 # A plain AND gate in place of the latch-based gate, which passes the enable's changes after the edge
@@ -83,12 +83,12 @@ mutant_and_gate_tests := mission
 
 # Gate enables without the self-test flag
 mutant_no_test_flag_files := fold_sram_512x32.v fold_sram_256x32.v
-mutant_no_test_flag_edit := s/_selected || test_active)/_selected)/
+mutant_no_test_flag_edit := s/_selected || test_active;/_selected;/
 mutant_no_test_flag_tests := self_test
 
 # Gate enables from the selects that the memory sees, which clock only the accesses of the self-test
 mutant_test_selects_only_files := fold_sram_512x32.v fold_sram_256x32.v
-mutant_test_selects_only_edit := s/(port0_enable || port0_selected || test_active)/(enable || port0_selected)/; s/(port1_enable || port1_selected || test_active)/(port1_enable || port1_selected)/
+mutant_test_selects_only_edit := s/port0_gate_enable = port0_enable || port0_selected || test_active;/port0_gate_enable = enable || port0_selected;/; s/port1_gate_enable = port1_enable || port1_selected || test_active;/port1_gate_enable = port1_enable || port1_selected;/
 mutant_test_selects_only_tests := self_test
 
 # Test enables of the gates tied low
