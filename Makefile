@@ -401,7 +401,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift observation-check reset-sim em-check memory-clock-benches issuer-lookup-bench \
-  port1-self-test-bench gate-fault-classes memory-derate
+  port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
