@@ -352,6 +352,16 @@ observation-check: $(FINAL_NETLIST)
 observation-check-negative: $(FINAL_NETLIST)
 	tests/cases/bad_observation.sh $(FINAL_NETLIST) $(BUILD)/flow/scan_chains.txt $(BUILD)/cases/observation
 
+# Scan capture of the memory port gate enables, and the copy that the bench must fail
+.PHONY: gate-capture gate-capture-negative
+gate-capture: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tools/gate_capture.mk gate_capture GATE_CAPTURE_NETLIST=$(FINAL_NETLIST) \
+	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
+
+gate-capture-negative: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tools/gate_capture.mk gate_capture_negative GATE_CAPTURE_NETLIST=$(FINAL_NETLIST) \
+	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
+
 reset-sim: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(SYNTH_NETLIST) \
 	  RESET_SIM_LOG=$(BUILD)/reset_sim/synth.log
@@ -400,7 +410,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 	  --mode $(foreach mode,func shift capture,constraints/fold_engine_$(mode).sdc)
 
 # Every own check runs, and the target fails if any failed.
-OWN_CHECKS := floorplan-check spare-check scan-shift observation-check reset-sim em-check memory-clock-benches issuer-lookup-bench \
+OWN_CHECKS := floorplan-check spare-check scan-shift observation-check gate-capture gate-capture-negative reset-sim em-check memory-clock-benches issuer-lookup-bench \
   port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate
 own-checks:
 	@failed=0; \
