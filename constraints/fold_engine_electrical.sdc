@@ -14,14 +14,15 @@ set_timing_derate -late -net_delay 1.05
 # The memories have a typical view only, so their arcs and checks take the corner ratios of the cells that
 # drive and receive their pins. checks/memory_derate.tcl times those arcs with extracted wires, one corner
 # a session, and checks/memory_derate.py compares them (make memory-derate). From typical to ss_100C_1v60
-# the largest ratio is 2.286 on route-8 and 2.353 and 2.403 on C0's layouts, and to ff_n40C_1v95 the
-# smallest is 0.474, 0.414 and 0.444. We take these bounds, not the medians (1.9 and 0.65), because the
-# memories' tables ignore input slew, which grows at the slow corner. A derate on a library cell replaces
-# the design-wide one, so the 5% is multiplied in, and the factors are rounded outward to 2.60 and 0.38,
-# about 3% beyond the largest seen, because the bound comes from one arc and moves with each rebuild.
+# the largest ratio is 2.286 on route-8, 2.353 to 2.403 on C0's layouts up to c0-14, and 2.667 on c0-15a,
+# where a nand4_1 of a port-1 reduction receives a staging read pin. To ff_n40C_1v95 the smallest is 0.414
+# to 0.493. We take these bounds, not the medians (1.9 and 0.65), because the memories' tables ignore
+# input slew, which grows at the slow corner. A derate on a library cell replaces the design-wide one, so
+# the 5% is multiplied in, and the factors are rounded outward to 2.90 and 0.38, about 3% beyond the
+# largest seen, because the bound comes from one arc and moves with each rebuild.
 set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
-set_timing_derate -late -cell_delay 2.60 $sram_cells
-set_timing_derate -late -cell_check 2.60 $sram_cells
+set_timing_derate -late -cell_delay 2.90 $sram_cells
+set_timing_derate -late -cell_check 2.90 $sram_cells
 set_timing_derate -early -cell_delay 0.38 $sram_cells
 
 # Memory hold checks
