@@ -396,12 +396,14 @@ what C0 does about it and the run that covers it.
        gate enable escapes both, and the staging read port is never self-tested.
      - high
      - The staging read port is self-tested from release 2.1 (rows D1 to D3). The gate enables are
-       split by fault class under "Memory gate enables by fault class" below. Of the stuck-at faults
-       on the gate enable pin, the shared port enable and the trailing-edge register, each is seen by
-       mission mode, the self-test or scan, or costs power alone, except stuck-at-0 on the branch of the
-       port enable into the gate's OR, which fails the function in mission mode only. That class stays
-       open.
-     - ``make gate-fault-classes``; ``make port1-self-test-bench``
+       split by fault class under "Memory gate enables by fault class" below. From release 2.2 each
+       gate's enable is sampled by an observation register in a scan chain, so the port enable's branch
+       into the gate's OR stuck at 0, which fails the function in mission mode and passes the self-test,
+       is captured by scan (rows E1 to E10). Every stuck-at class of the table is now seen by mission
+       mode and by the self-test or scan capture, or costs power alone. No ATPG was run.
+     - ``make gate-fault-classes`` (45 rows, with the observation column);
+       ``make gate-fault-observation-negative``; ``make observation-check`` and ``make gate-capture`` on
+       c0-15; ``make port1-self-test-bench`` (with its negative target)
    * - C7
      - A register gate built from a workload breakdown can miss a rare load (a self-test clear, a
        sticky bit's set or clear).
@@ -529,15 +531,22 @@ cases. D1 and D4 changed the RTL before the first layout run.
 Memory gate enables by fault class
 ----------------------------------
 
-Row C6 is split here by fault class. Each memory port gate has three nets in question: the gate's enable
-pin (the OR of the port enable, the trailing-edge register and the self-test flag), the port enable that
-also forms csb through the self-test multiplexer, and the trailing-edge register. Mission mode and the
-self-test were run with the net forced in a copy of the RTL on five ports (heap, bitmap, staging write and
-read, group map), by ``make gate-fault-classes``, which runs six of the locked bench's tests and an own
-self-test bench for each fault and compares the table with ``tb/gate_faults_expected.tsv``. Scan capture
-is by reasoning from the final netlist of c0-14: the gate's test enable is test_mode, so scan never sees
-its enable pin, and the trailing-edge register is a scan flop whose D pin takes the multiplexed enable.
-No ATPG was run. The results are the same on all five ports.
+Row C6 is split here by fault class. Each memory port gate has these nets in question: the gate's enable
+pin, the port enable that also forms csb through the self-test multiplexer, the port enable's branch into
+the gate's OR alone, the trailing-edge register and the self-test flag's branch into the OR. From release
+2.2 the OR's output also feeds the gate's observation register, which is a scan flop in a chain, so the
+enable pin in the table is the wire from the OR beyond that register.
+
+``make gate-fault-classes`` forces each net in a copy of the RTL on five ports (heap, bitmap, staging write
+and read, group map) and runs six of the locked bench's tests and an own self-test bench for each fault. It
+compares the table with ``tb/gate_faults_expected.tsv``, 45 rows, and fails where a force moves a net
+beside the forced one. The scan column is the bench's count of workload edges at which the observation
+register takes another value than the fault-free enable: a count above zero means that a capture in one of
+those states shifts out a wrong bit. That the registers sit in chains of the final netlist, fed from the
+same cell as their gate's pin, is shown by ``make observation-check`` and ``make scan-shift`` on c0-15, and
+``make gate-capture`` shows a capture of the final netlist, loaded and unloaded through the chains, that
+sees each gate's port enable pin held at 0 (row E3). No ATPG was run. The results are the same on all
+five ports.
 
 .. list-table::
    :header-rows: 1
@@ -546,15 +555,15 @@ No ATPG was run. The results are the same on all five ports.
      - Stuck at
      - Mission (bench)
      - Self-test (bench)
-     - Scan capture (reasoning)
-     - Escapes both tests, and its cost
-   * - Gate enable pin
+     - Scan capture (bench, observation register)
+     - Escapes, and its cost
+   * - Gate enable pin, beyond the observation register
      - 0
      - fails
      - fails (the port gets no edge)
      - not seen
      - no
-   * - Gate enable pin
+   * - Gate enable pin, beyond the observation register
      - 1
      - passes
      - passes
@@ -564,34 +573,145 @@ No ATPG was run. The results are the same on all five ports.
      - 0
      - fails
      - passes (the multiplexer bypasses it)
-     - seen at the trailing register's D pin
+     - seen
      - no
    * - Port enable, wrapper input
      - 1
      - passes (extra reads)
      - passes
-     - seen at the trailing register's D pin
+     - seen
+     - no
+   * - Port enable, branch into the OR alone
+     - 0
+     - fails (the first access of each burst has no edge)
+     - passes (the self-test flag opens the gate)
+     - seen, also in a capture of the final netlist (``make gate-capture``)
+     - no, scan capture sees it (before release 2.2, a function failure that only mission mode showed)
+   * - Port enable, branch into the OR alone
+     - 1
+     - passes
+     - passes
+     - seen
      - no
    * - Trailing-edge register
      - 0
      - passes
      - passes
-     - output seen in shift, its branch into the OR not seen
-     - the OR branch, with no cost the model shows (the port waits selected)
+     - seen
+     - no
    * - Trailing-edge register
      - 1
      - passes
      - passes
-     - output seen in shift, its branch into the OR not seen
-     - the OR branch, power alone
-   * - Port enable, branch into the OR alone
+     - seen
+     - no
+   * - Self-test flag, branch into the OR alone (reasoning)
      - 0
-     - fails by reasoning (the first access of each burst has no edge)
-     - passes by reasoning (the self-test flag opens the gate)
-     - not seen
-     - yes, a function failure that only mission mode shows
+     - passes (the flag is low in mission mode)
+     - fails (the mutant ``no_test_flag`` of ``make memory-clock-benches`` drops test edges)
+     - not seen in these states (the flag is low in the workload)
+     - no
+   * - Self-test flag, branch into the OR alone (reasoning)
+     - 1
+     - passes
+     - passes
+     - seen where the port is idle, as the trailing register stuck at 1 is
+     - no
 
-The last row was found by reasoning and not forced, because the bench forces the wrapper's input, which
-also feeds the multiplexer. It is the one class that fails the function while neither the self-test nor
-scan sees it. An observation flop on each gate's enable pin, in a chain, would let scan see it. That logic
-is not in release 2.1 and the class is listed as open. The power-alone classes get no logic.
+The last two rows are reasoning and were not forced. The only class left that neither test sees is the
+gate pin held at 1 beyond the observation register, which costs power alone and gets no logic.
+
+The classes are nets of the RTL, and synthesis does not keep them one for one. In c0-15 the staging banks'
+port-0 enables share a gate with the self-test flag, so a fault there also reaches the self-test. The
+group map's port enable reaches two pins of its OR, and both are captured. Heap bank 0's also reaches a
+pin merged with the self-test flag, which no state with the flag low can test, since the other pin then
+holds the OR at 1. A stuck-at-0 there changes nothing in mission mode. A slow
+transition on the branch into the OR still escapes every test, because capture runs at the shift clock
+and the self-test holds the gates open. The specification asks for no at-speed test, and the class is
+listed as open.
+
+Gate enable observation registers
+---------------------------------
+
+Release 2.2 adds the 13 observation registers. While the first layout of the change ran, a fresh reviewer
+got the requirements whole, with their Style and Tools paragraphs and the project's rules, and the change,
+and tried to break it in mission mode, self-test, shift and capture, core reset, power, timing,
+equivalence and the mutation check. It ran equivalence on the synthesized netlist (also with one register's
+input tied low, which passed), a timing run on c0-14's layout and a trace of each register's input cone.
+Rows E1 to E10 are its cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - E1
+     - Four memory clock mutants and the gate fault patch match the old text of the gate enables, so
+       they no longer apply.
+     - medium
+     - The edits and the patch were rewritten for the named enable wires.
+     - ``make memory-clock-benches-negative`` (10 of 10 caught); ``make gate-fault-classes``
+   * - E2
+     - Nothing checks the registers in a netlist. Equivalence passes with a register's input tied low,
+       and the floorplan's count runs before placement.
+     - medium
+     - An own check of the final netlist finds the 13 registers, each a scan flop in a chain, fed
+       through buffers and inverter pairs from the cell that drives its gate's pin. It fails a copy with
+       a register fed from the trailing register, one left out of the chains and one deleted.
+     - ``make observation-check`` on c0-15; ``make observation-check-negative``
+   * - E3
+     - That capture sees the branch fault rests on reasoning. ATPG must set the port enable to 1 and
+       the trailing register and the flag to 0 in one capture.
+     - medium
+     - Every input cone of the registers is scan flops alone (3 to 96 flops), so the states are
+       controllable by scan load. A capture test of the final netlist loads, for each of the 13 gates, a
+       state found by a search on that cone through the chains, pulses one capture and shifts the
+       register out: 1 fault-free, 0 with the OR's port enable pin held at 0, with the gated clock
+       pulsing. It fails a copy whose heap bank 0 register samples the trailing register. No ATPG was
+       run, and only stuck-at-0 on those pins, from one state each, is shown.
+     - ``make gate-capture`` and ``make gate-capture-negative`` on c0-15;
+       ``make gate-fault-classes`` (observed_captures)
+   * - E4
+     - The fault table and row C6 no longer hold as written, and the self-test flag's branch is
+       missing.
+     - medium
+     - The table was rewritten from the bench, with the flag's branch by reasoning, and C6 with it.
+     - This section; ``make gate-fault-classes``
+   * - E5
+     - A slow transition on the branch into the OR escapes every test.
+     - low
+     - Listed as open. There is no at-speed capture in the specification.
+     - none
+   * - E6
+     - The added pin and endpoint load the gate enable, and repair could buffer the shared net.
+     - low
+     - Sign-off times the 13 new endpoints and the gates' enable checks in every mode and corner.
+     - Sign-off slack of c0-15 (func setup +0.663 ns, hold +0.090 ns)
+   * - E7
+     - 13 registers clocked every cycle add power near the 75.6 mW limit.
+     - low
+     - About 0.05 mW by the reviewer's estimate. The workload figure fell to 73.5 mW with the new
+       placement.
+     - Sign-off power of c0-15; integration notes (Power by group)
+   * - E8
+     - A mutant of an observation register that the sign-off cannot prove unobservable would survive,
+       since no bench reaches it, and the bar has one mutant to spare.
+     - low
+     - The c0-15 draw holds no such mutant. Its new survivor, the staging bank 0 all-zeros bit stuck at
+       1, is killed by the port-1 bench.
+     - Sign-off mutants of c0-15; ``make port1-self-test-bench-negative``
+   * - E9
+     - The registers and their chain links sit by the macros, where the mouth by the group map is
+       crowded, and the released figures are out of date.
+     - low
+     - The floorplan check and the last global route pass, and the documents carry c0-15's figures.
+     - ``make floorplan-check`` and the routing check of c0-15
+   * - E10
+     - The requirements ask that every cell serve the function, and these registers load nothing in it.
+     - low
+     - They serve the scan test that the requirements ask for, as the scan flops do. The specification
+       gives the reason (C0).
+     - Specification

@@ -86,8 +86,8 @@ the strap ends.
 Power by group
 ~~~~~~~~~~~~~~
 
-The workload draws 73.9 mW at tt on C0 of release 2.1 (run c0-14) and drew 72.7 mW on release 2.0's
-c0-13, against 88.9 mW on A0 (route-8). ``make
+The workload draws 73.5 mW at tt on C0 of release 2.2 (run c0-15) and drew 73.9 mW on release 2.1's
+c0-14, against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
 
@@ -96,52 +96,52 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
 
    * - Group
      - A0, route-8 (mW)
-     - C0, c0-13 (mW)
      - C0, c0-14 (mW)
+     - C0, c0-15 (mW)
    * - Memory clock pins
      - 26.29
-     - 13.05
+     - 13.06
      - 13.06
    * - Memory outputs and leakage
      - 0.28
      - 0.27
-     - 0.27
+     - 0.26
    * - Memory allowance of the limits (9 x 3 mW)
      - 27.00
      - 27.00
      - 27.00
    * - Clock tree
      - 8.80
-     - 7.82
      - 8.41
+     - 8.47
    * - Clock gates
      - 0.12
-     - 0.17
+     - 0.18
      - 0.18
    * - Registers
      - 9.96
-     - 8.30
      - 8.36
+     - 8.32
    * - Spare cells
      - 0.70
      - 0.49
      - 0.49
    * - Repair buffers
      - 13.81
-     - 13.59
      - 13.93
+     - 13.38
    * - Logic
      - 1.03
-     - 1.07
      - 1.35
+     - 1.30
    * - Port buffers
      - 0.94
      - 0.91
-     - 0.91
+     - 1.02
    * - Total
      - 88.93
-     - 72.67
      - 73.95
+     - 73.47
 
 In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
 group map, although the workload selects the heap banks and the group map in 0.04% of cycles, the bitmap
@@ -151,9 +151,12 @@ each. The self-test read register and the heap's entry registers, clocked every 
 have gates of their own, which takes about 1.7 mW off the registers, and the least spare cover takes 30
 groups out.
 
-Release 2.1 (c0-14) draws 1.28 mW more than c0-13. The clock tree takes 0.59 mW of it, with 105 more tree
-cells for a placement that changed with the band fence, the logic 0.29 mW, most of it the staging banks'
-port-1 reductions, which switch with every mission read, and the repair buffers 0.34 mW.
+Release 2.1 (c0-14) drew 1.28 mW more than c0-13: the clock tree 0.59 mW, with 105 more tree cells for a
+placement that changed with the band fence, the logic 0.29 mW, most of it the staging banks' port-1
+reductions, which switch with every mission read, and the repair buffers 0.34 mW. Release 2.2 (c0-15)
+draws 0.48 mW less than c0-14. Its 13 observation registers, clocked every cycle, cost about 0.05 mW by
+estimate, which the changes of a new placement cover: the repair buffers take 0.55 mW less and the port
+buffers 0.11 mW more.
 
 The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
 selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving
@@ -196,7 +199,7 @@ The memories have a typical view only, so every model is an estimate on the path
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
 does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
 delays must fall from the slow model to the typical one and from there to the fast one (on C0, the
-smallest are 4.657, 2.485 and 1.624 ns, run c0-13). The memories' own arcs are derated by 2.60 late and
+smallest are 3.739, 2.020 and 1.342 ns, run c0-15). The memories' own arcs are derated by 2.90 late and
 0.38 early, the corner ratios of the cells beside them with some margin (``make memory-derate``). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the
@@ -206,7 +209,8 @@ Scan
 ----
 
 ``test_mode`` and ``scan_en`` are tied low in mission mode. The eight chains use ``scan_in[7:0]`` and
-``scan_out[7:0]`` and are 568 or 569 flops long, spare flops included. The ``pclk`` flops sit at the tail of
+``scan_out[7:0]`` and are 571 or 572 flops long (run c0-15), spare flops and the memory gate enables'
+observation registers included. The ``pclk`` flops sit at the tail of
 one chain behind a lockup latch, so ``scan_out`` of that chain is driven from ``pclk``, and the tester reads
 it only in shift, where both clocks are one. Asynchronous resets are held inactive while ``test_mode`` is
 high.

@@ -284,8 +284,10 @@ and 73.2 mW on the workload). Its sign-off counted 13,334 synthesized cells (run
 13,183: B0's two changes, the 13 memory port gates with their trailing-edge registers, and the two register
 gates, less the self-test read register's 288 load multiplexers. Release 2.1 changed the RTL once more, for
 a finding of a review, at commits bbbcab5 and bab5422: the self-test of the staging banks' read ports and
-the trailing-edge registers set by the core reset. Its sign-off counts 13,496 synthesized cells (run
-c0-14).
+the trailing-edge registers set by the core reset. Its sign-off counted 13,496 synthesized cells (run
+c0-14). Release 2.2 added the 13 gate enable observation registers, for the scan finding of the gate fault
+classes (design review, Memory gate enables by fault class), at commit d2758c3, and its sign-off counts
+13,603 synthesized cells (run c0-15).
 
 The frozen netlist places at 295,782 um2 of standard cells, with scan flops, spares, repair buffers and
 taps (floorplan check on run route-4). At 45%, that needs 657,293 um2 of placeable area. The macros with
@@ -407,6 +409,17 @@ reset, and the first edge after the release clears the register. A clock edge
 that the gate removes finds csb high in A0 as well, so the memory contents and the read data that the logic
 uses are the same. Read data that A0's model turns unknown after an unselected edge keeps its value while
 the port has no edge. The unused read ports of the heap, bitmap and group-map banks stay without a clock.
+
+Each gate's enable is also sampled in every cycle by a register of its own (``port0_gate_observed``, and
+``g_port1.port1_gate_observed`` on the staging banks), reset low by the core reset. It loads nothing in
+the function and is there for test alone. In capture, test_mode holds every gate open, and in the
+self-test the running flag does, so a port enable whose branch into the gate's OR is stuck at 0 would
+drop the first edge of every access in mission mode and pass both tests. The register puts the OR on a
+scan chain, so that capture sees that fault. The 13 registers carry a keep attribute, because synthesis
+and the floorplan's clean-up remove unloaded registers. The own observation check finds each of them in
+a chain of the final netlist, fed from the same cell as its gate's enable pin. A fault on the wire from
+that cell to the gate's pin, beyond the register, is seen by the self-test where it stops the clock, and
+costs power alone where it holds the clock open.
 
 From C0 the self-test also tests read port 1 of the four staging banks, from which the destination stream
 reads every group. Port 1 has its own decoder, sense path and output latch, which scan can't reach. In

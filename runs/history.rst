@@ -247,3 +247,22 @@ fence pulled the port-1 reductions to the middle of the band. Logic fed by memor
 its memory, and c0-14 is the released layout. ``make signoff`` also rebuilds release 1.2 from its commit
 (run rel12-rebuild), whose A0 and B0 come out byte for byte as route-8 and b0-5. A whole ``make signoff`` from a clean checkout (run rel-2.1) rebuilt C0 and
 release 1.2 with the same final layouts and figures, and CI passed on a fresh clone (run ci-2.1b).
+
+Release 2.2
+-----------
+
+Release 2.2 is a late change to C0 for the one class of release 2.1's gate fault table that failed the
+function unseen: a port enable whose branch into its clock gate's OR is stuck at 0. Mission mode loses the
+first edge of every access, the self-test holds the gate open and scan forces it open, so only mission
+mode saw it. Each of the 13 gate enables now feeds an observation register that scan insertion puts in a
+chain. A fresh review of the change, while its first layout ran, gave rows E1 to E10 of the design review,
+and the benches and checks that answer them: the gate fault bench forces the branch and counts what the
+register captures, an observation check finds the registers in the final netlist's chains, fed from their
+gate's enable, and a capture test of the final netlist, loaded and unloaded through the chains, sees each
+gate's port enable pin held at 0.
+
+The first layout (c0-15a) routed and met sign-off, but the memory derate check measured 2.80 against the
+memories' late factor of 2.60. With 2.90 in repair as well, the last global route left a track over at
+the group map's corners (c0-15b to c0-15e), so repair keeps 2.60 and sign-off times the memories at 2.90,
+which the same layout meets (c0-15). The sign-off's mutant draw on the new RTL left the staging bank 0
+all-zeros bit stuck at 1 alive, and the port-1 self-test bench now kills it.
