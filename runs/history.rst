@@ -265,4 +265,5 @@ The first layout (c0-15a) routed and met sign-off, but the memory derate check m
 memories' late factor of 2.60. With 2.90 in repair as well, the last global route left a track over at
 the group map's corners (c0-15b to c0-15e), so repair keeps 2.60 and sign-off times the memories at 2.90,
 which the same layout meets (c0-15). The sign-off's mutant draw on the new RTL left the staging bank 0
-all-zeros bit stuck at 1 alive, and the port-1 self-test bench now kills it.
+all-zeros bit stuck at 1 alive, and the port-1 self-test bench now kills it. A whole ``make signoff`` from a clean checkout (run rel-2.2) rebuilt C0 and release 1.2 with the same final
+layouts and figures, and CI passed on a fresh clone (run ci-2.2).

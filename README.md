@@ -6,44 +6,47 @@ count, reads each victim's valid 4 KB units through the LDPC decoder, checks the
 out as 16-unit wordline groups with one map-update record per unit. The buffer manager's 290-bit
 write-data bus crosses it from west to east in two register stages.
 
-![Routed C0 layout, run c0-14](runs/c0-14.png)
+![Routed C0 layout, run c0-15](runs/c0-15.png)
 
 C0 is the current revision, a full-layer revision made to recover power. It carries B0's two changes in
 its RTL ((a) the heap's sibling compare resolves equal valid counts toward the older block, and (b)
 STATUS[9] records a fold request that found the heap empty), so it behaves as B0 and runs B0's bench. Each
 used memory port has its own clock gate, open only in the cycles that select the port and one after, and
 the self-test read register and the heap's entry registers are gated too. From release 2.1 the self-test
-also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected. Die,
+also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected. From
+release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture sees a
+port enable that no longer opens its gate. Die,
 pins, macros, power grid and port budgets are release 1.2's. A0 and its metal-only respin B0, the layouts
 of release 1.2, are rebuilt by `make signoff` from commit `3264c55`, where B0's ECO scripts and patches
 stand (that commit's `eco/` and `flow/`).
 
 ## Targets and results
 
-C0 figures come from run c0-14 of the [runs table](runs/runs.rst), read from the whole sign-off
-(`runs/signoff.csv`, recorded at commit `f6911c3`) and the own checks unless another run is named. A0 and
+C0 figures come from run c0-15 of the [runs table](runs/runs.rst), read from the whole sign-off
+(`runs/signoff.csv`, recorded on the build of commit `68a5853`) and the own checks unless another run is
+named. A0 and
 B0 figures come from run rel12-rebuild, which rebuilt release 1.2 from commit `3264c55` with that commit's
 own constraints and checks.
 
-| Target | Specification | C0 (c0-14) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
+| Target | Specification | C0 (c0-15) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: die-area goal | SIGNOFF OPEN, 29 passed (30 in a work-area checkout); open: die-area goal | SIGNOFF OPEN, 28 passed (29 in a work-area checkout); open: die-area goal |
-| Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 73.9 mW (16.8% below) | 88.9 mW | 88.9 mW |
-| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.560 ns (func, ss) | +0.546 ns | +0.547 ns |
-| Hold, every mode | met at every corner | +0.122 ns at ff | +0.121 ns | +0.121 ns |
-| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.924 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
+| Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 73.5 mW (17.4% below) | 88.9 mW | 88.9 mW |
+| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.663 ns (func, ss) | +0.546 ns | +0.547 ns |
+| Hold, every mode | met at every corner | +0.090 ns at ff | +0.121 ns | +0.121 ns |
+| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.720 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlist | 259.90 cycles | 259.90 cycles | 259.90 cycles |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Cells | about 14,000 with spares, at most 28,000 | 13,496 synthesized | 13,209 | 13,183 |
+| Cells | about 14,000 with spares, at most 28,000 | 13,603 synthesized | 13,209 | 13,183 |
 | Outline | 1.5:1 (1.48 to 1.52), die at most 3,540,000 um2 | 4,579,200 um2, aspect 1.492 (open) | the same | the same |
 | Routing | met1 to met5, no overflow before detailed routing | 0 edges over | ECO route, 151 nets | 0 |
-| Scan | eight chains within 5% | 570 x 4, 569 x 4 flops | A0's | 575/575/574 x 6 |
+| Scan | eight chains within 5% | 572 x 1, 571 x 7 flops | A0's | 575/575/574 x 6 |
 | Reset | no control output unknown after reset | four-state simulation passes | passes | passes |
-| Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.40%, farthest cell 148.3 um (open) | 79 cells of 21 groups used, 78 complete groups left | 99 groups, 3.45% (open in release 1.2) |
+| Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.39%, farthest cell 148.2 um (open) | 79 cells of 21 groups used, 78 complete groups left | 99 groups, 3.45% (open in release 1.2) |
 | Base layers | B0 changes metal only | n/a (full-layer revision) | XOR with A0 passes, 23 layers | n/a |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | the same | the same |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Static IR drop | 3% per rail, memories at Liberty plus 3 mW | 15.3 mV (0.85%), VDD | 17.5 mV (0.97%) | 17.5 mV (0.97%) |
+| Static IR drop | 3% per rail, memories at Liberty plus 3 mW | 15.2 mV (0.85%), VDD | 17.5 mV (0.97%) | 17.5 mV (0.97%) |
 | Current density | technology LEF's DC limits | worst via4 at 84.6% | passes | 84.4% |
 | DRC, LVS, antennas | clean | pass | pass | pass |
 | Equivalence | final netlist equal to the RTL | pass | pass | pass |
@@ -54,45 +57,49 @@ costs the silicon less would make it smaller. The power by group is in the integ
 
 ## Release
 
-This is release 2.1, a late change to C0 (run c0-14), with the hand-off views of `make views`. A whole
-`make signoff` from a clean checkout of commit `4b8036d` (run rel-2.1, 54.4 minutes) rebuilt the same final
-DEF and netlist of C0 and the figures above, and rebuilt release 1.2 with the final DEFs and netlists of
-route-8 and b0-5. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed, so C0 is not signed off. Timing in every mode and
-corner, the constraint check, the electrical limits, routing, DRC, LVS, equivalence, the bench, coverage,
-mutants, power and drop are closed, and so are the own checks of C0. What changed from release 2.0:
+This is release 2.2, a late change to C0 (run c0-15), with the hand-off views of `make views`. C0's whole
+sign-off ends in SIGNOFF OPEN with 28 checks passed and the die-area goal open, so C0 is not signed off.
+Timing in every mode and corner, the constraint check, the electrical limits, routing, DRC, LVS,
+equivalence, the bench, coverage, mutants, power and drop are closed, and so are the own checks of C0.
+A whole `make signoff` from a clean checkout of commit `14e8659` (run rel-2.2, 58.8 minutes) rebuilt
+the same final DEF and netlist of C0 and the figures above, passed every own check of C0, and rebuilt
+release 1.2 with the final DEFs and netlists of route-8 and b0-5. What changed from release 2.1:
 
-* The self-test reads port 1 of the staging banks with every port-0 read and fails a bank whose port-1 word
-  is wrong (`make port1-self-test-bench`, with its negative target).
-* The core reset sets the memory ports' trailing-edge registers, so no port waits selected with its clock
-  stopped after a reset (`make memory-clock-benches`).
-* The stuck-at faults of the memory clock gate enables are sorted by what sees them (`make
-  gate-fault-classes`; design review, Memory gate enables by fault class).
-* The memories' hold checks take the sign-off's early check factor of 1.10 with extra hold uncertainty at
-  their clock pins, as tight as before, so the constraint check passes and its tool row is gone.
-* `make signoff` rebuilds release 1.2 from commit `3264c55` (`make release-1.2`), with byte-equal final
-  DEFs and netlists.
+* Each of the 13 memory port gates has an observation register on its enable, which scan insertion puts
+  in a chain. A port enable whose branch into the gate's OR is stuck at 0 drops the first edge of every
+  access in mission mode and passes the self-test, and before this release scan could not see it either.
+  `make gate-fault-classes` now forces that branch and counts what the register captures, `make
+  observation-check` finds the 13 registers in the final netlist's chains, fed from their gate's enable,
+  and `make gate-capture` shows a capture of the final netlist, loaded and unloaded through the chains,
+  that sees each gate's port enable pin held at 0 (design review, Memory gate enables by fault class and
+  rows E1 to E10).
+* The memories' late factor at sign-off is 2.90, from the memory derate check's bound of 2.80 on this
+  layout. Repair keeps 2.60, because the extra buffers of 2.90 left a gcell edge over at the group map's
+  south-west corner (runs c0-15b to c0-15e), and the layout meets every mode and corner at 2.90.
+* The port-1 self-test bench forces data bits stuck at both values on every bank and a port-1 address
+  fault, and catches 10 mutants, among them the sign-off's new survivor (the staging bank 0 all-zeros bit
+  stuck at 1) and a check that takes either solid word as good.
 
 Items that stay open:
 
 * The die is 4,579,200 um2 against at most 3,540,000 um2, release 1.2's floorplan, kept so that C0's
   figures compare with A0's. No smaller outline of these macros routed (floorplan description). It is in
   `signoff/pending`.
-* The spare groups are 2.40% of instances against about 2%. They are the proven least cover of every row,
+* The spare groups are 2.39% of instances against about 2%. They are the proven least cover of every row,
   which on this floorplan needs at least 66 groups. It is in `signoff/pending`.
 * `make signoff` fails, because release 1.2's own spare check fails on A0's 3.45%, which release 1.2
   listed as open. C0's sign-off and own checks pass apart from the die-area goal.
 
 Weaknesses found on the way and not closed:
 
-* A stuck-at-0 on the branch of a port enable into its clock gate's OR fails the function in mission mode,
-  and neither the self-test nor scan sees it (found by reasoning, not forced). An observation flop on each
-  gate enable would let scan see it; none is in this release. Stuck-at-1 on a gate enable and faults on the
-  trailing register's branch into the OR cost power alone, or nothing the model shows.
+* Repair works to a lighter memory late factor (2.60) than sign-off (2.90). The layout meets sign-off, but
+  a rebuild whose repair leaves less margin on the memory paths could miss it there.
+* No ATPG was run. The capture test shows one state a gate, and only stuck-at-0 on the port enable pins of
+  the gates' ORs. A slow transition on that branch escapes every test, since capture runs at the shift
+  clock and the self-test holds the gates open. The gate pin beyond the observation register held at 1
+  costs power alone and is seen by nothing.
 * Port 1 is tested only while port 0 reads the same word, never while port 0 writes another word, which is
   the mission's pattern, and the unused read ports of the heap, bitmap and group-map banks are not tested.
-* The port-1 bench forces single stuck bits only; a check that takes either solid word as good would
-  probably survive it, since only an address fault on port 1 reads the wrong background (found by
-  reasoning).
 * The locked bench never reads a unit location with bits 19 to 23 or 25 set. `make issuer-lookup-bench`
   covers the tag lookup and the copied-unit record for every bit, but not failed records or the
   invalidation compares.
@@ -110,7 +117,7 @@ The test command, which `.ci/run` calls, is
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
 synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early
 sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run. On a
-fresh clone of commit `cfb9ca5` with an empty HOME it took 12.9 minutes (7 passed, 0 failed, run ci-2.1b).
+fresh clone of commit `14e8659` with an empty HOME it took 14.8 minutes (7 passed, 0 failed, run ci-2.2).
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
@@ -131,10 +138,10 @@ The project needs these installed tools:
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of C0, one module per file |
-| `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks and the issuer's tag lookup |
+| `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks, the gate fault classes, the port-1 self-test and the issuer's tag lookup |
 | `constraints/` | SDC by mode, and the flow's set |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare and repair scripts |
-| `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, views, power-grid current density, memory derates, power breakdown, the mutant proof |
+| `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, gate enable observation and scan capture, views, power-grid current density, memory derates, power breakdown, the mutant proof |
 | `tests/cases/` | generators of the bad inputs that the own checks are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
