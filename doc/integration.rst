@@ -224,8 +224,10 @@ The engine relies on the controller for the following:
   engine sent before it, and firmware sets CONTROL.FOLD_ENABLE only after that. Late returns and beats are
   dropped and counted by the engine, but a flush is the only guarantee that none lands after a new fold has
   reused its tag or block.
-* An invalidation is applied by the controller to bitmap beats that it has not yet delivered. The engine
-  applies it to everything it already holds.
+* An invalidation is applied by the controller to bitmap beats that it has not yet offered. The engine
+  applies it to everything it already holds. A unit in a beat that is offered and not yet taken when the
+  invalidation is taken can be read and copied, and the controller refuses its update (interface
+  description, Invalidations).
 * A map-update record with the failed flag names a unit that was valid but could not be read. The source
   block must not be erased until that unit has been recovered by read retry or parity rebuild.
 * A copied unit's record carries the old location. The controller refuses the update if the location was

@@ -113,9 +113,11 @@ Candidate insert (north)
      - reserved
      - Ignored.
 
-A block is named by ``{pool, block}`` everywhere below. Bits 31:0 are stored as the heap entry. The heap
-takes at most one insert every 24 cycles. Among entries with equal valid counts the order of pops is free
-in A0.
+A block is named by ``{pool, block}`` everywhere below. Bits 31:0 are stored as the heap entry. After an
+insert, ``cand_ready`` stays low while the entry sifts up, for at most 24 cycles when no pop is under way.
+An insert into an empty heap needs no sift, and ``cand_ready`` stays high. An insert taken in the cycle in
+which a pop starts does not change that pop, which takes the old root, and the new entry then sinks from
+the root. Among entries with equal valid counts the order of pops is free in A0.
 
 In B0 the sift-down after a pop promotes the older of two sibling entries with equal valid counts (the one
 with the larger ``age``), and the left sibling when their ages are equal too, as A0 does for every tie.
@@ -163,8 +165,9 @@ A beat is written into a bitmap bank only when its ``{pool, block}`` is that of 
 fetch has been sent and whose bitmap has not fully arrived, and its ``bmp_beat`` is the next expected
 beat. Such a beat waits in the engine's beat register, with ``bmp_ready`` low, until a bank is free. Any
 other beat is accepted and dropped, and sets STATUS.BITMAP_DROPPED. This covers late beats of a fetch
-that was sent before a core reset or a self-test. The engine takes one beat every four cycles at most,
-so one bitmap takes at least 512 cycles to load.
+that was sent before a core reset or a self-test. The engine writes one beat into a bank every four
+cycles at most, so one bitmap takes at least 512 cycles to load. A dropped beat frees the beat register in
+the next cycle, so dropped beats can be taken two cycles apart.
 
 Invalidations (north)
 ---------------------
@@ -192,15 +195,16 @@ Invalidations have their own port, so that they pass bitmap beats that are waiti
      - ``[13:0]`` unit, ``[25:14]`` block, ``[26]`` pool, ``[31:27]`` reserved.
 
 An invalidation accepted at edge t is applied to every holder of that unit from edge t + 1 on: the valid
-bit in a bitmap bank, the scanner's word register, the unit waiting for a tag, the tag table and both
-staging slots. A unit that it reaches is never written to the destination and gets no map-update record.
+bit in a bitmap bank or in the beat register, the scanner's word register, the unit waiting for a tag, the
+tag table and both staging slots. A unit that it reaches is never written to the destination and gets no
+map-update record.
 
 .. list-table:: Invalidation against a unit in flight
    :header-rows: 1
 
    * - Where the unit is at edge t + 1
      - Outcome
-   * - Valid bit still set in a bank or in the word register
+   * - Valid bit still set in a bank, in the beat register or in the word register
      - The bit is cleared. No read is issued.
    * - Waiting for a tag, all tags in use
      - The waiting unit is discarded. No read is issued.
@@ -215,8 +219,12 @@ staging slots. A unit that it reaches is never written to the destination and ge
    * - Destination has sent the unit's first beat
      - No effect. The map-update record carries the old location, and the controller refuses the update.
 
-The controller applies an invalidation to bitmap beats that it has not yet delivered. An invalidation for
-a block that the engine does not hold is accepted and has no effect.
+The controller applies an invalidation to the bitmap beats that it has not yet delivered, and a beat counts
+as delivered once it is offered, because the handshake rules keep it unchanged until it is taken. A beat
+taken at edge t is in the beat register and has its bit cleared as above. An invalidation taken while the
+beat that holds its unit is offered and not yet taken does not reach that unit. The unit can then be read
+and copied, and the controller refuses its update. An invalidation for a block that the engine does not
+hold is accepted and has no effect.
 
 Read descriptors (north)
 ------------------------
@@ -268,7 +276,8 @@ Read descriptors (north)
 
 A bitmap fetch goes ahead of a unit read that is ready in the same cycle. At most OUTSTANDING unit reads
 are outstanding. A tag is in use from the cycle its descriptor is offered until the first beat of its
-unit is accepted, and can be offered again from the second cycle after that beat.
+unit is accepted, and can be offered again from the second cycle after that beat. A unit read takes the
+lowest tag that can be offered.
 
 Decoder return (south)
 ----------------------
@@ -391,7 +400,13 @@ Units go out in the order in which their last return beat was accepted. Every 16
 group. The engine takes the next wordline address from the group map when a group's first unit is ready,
 and waits while the group map is empty. When the engine drains (folding stopped, or the heap empty with no
 victim left, and nothing in flight) with a group open, it completes the group with padding units, so that
-every group that was started is closed.
+every group that was started is closed. A unit that becomes ready while a group is being padded takes the
+group's next position, after the padding unit under way, and padding goes on after it if the engine
+drains again.
+
+An address taken for a unit that is then dropped before its first beat is kept for the first unit of the
+next group. GROUP_MAP_COUNT no longer counts it, GROUP_OPEN stays 0, and a self-test or a core reset
+discards it with the group map.
 
 Map updates (north)
 -------------------
@@ -474,10 +489,11 @@ Pass-through (west to east)
      - 1
      - Last beat of a burst.
 
-The bus has no ready. Every ``pt_out_*`` bit equals the ``pt_in_*`` bit of exactly two rising edges of
-``clk`` before. While ``pt_out_valid`` is low, data, strobes and last hold the last beat that was valid.
-The pass-through has no reset and keeps running through a core reset. Its neighbours hold ``pt_in_valid``
-low while the chip reset is asserted, so ``pt_out_valid`` is low two clocks later.
+The bus has no ready. ``pt_out_valid``, and the data, strobes and last of each valid beat, equal
+``pt_in_*`` of exactly two rising edges of ``clk`` before. While ``pt_out_valid`` is low, data, strobes and
+last hold the last beat that was valid. The pass-through has no reset and keeps running through a core
+reset. Its neighbours hold ``pt_in_valid`` low while the chip reset is asserted, so ``pt_out_valid`` is low
+two clocks later.
 
 APB3 (north, on ``pclk``)
 -------------------------
@@ -646,14 +662,16 @@ Self-test memory order for SELF_TEST.FAIL: 0 heap bank 0, 1 heap bank 1, 2 bitma
 Self-test
 ---------
 
-A write of SELF_TEST[0] = 1 starts the March C- test only when the engine is idle (STATUS.IDLE): folding
-stopped, no victim popped or bitmap fetch or load outstanding, no tag out, both staging slots empty, no
-heap operation, no group open and no record waiting on an output. Otherwise it sets
-STATUS.SELF_TEST_REFUSED and does nothing else. The test runs on port 0 of all nine memories at once, with
-backgrounds of all zeros and all ones, and DONE follows 5,122 cycles after SELF_TEST_RUNNING is set. From
-C0 every read of a staging bank also reads its port 1 at the same address, and a wrong word on either port
-sets the bank's FAIL bit. At its end SELF_TEST.DONE is set, FAIL holds
-the result, and the heap count, the bitmap state and the group map are cleared, so firmware reloads them.
+A write of SELF_TEST[0] = 1 starts the March C- test only when the engine is idle (STATUS.IDLE) and no
+self-test is running. Otherwise it sets STATUS.SELF_TEST_REFUSED and does nothing else. The engine is idle
+with folding stopped, no victim popped or bitmap fetch or load outstanding, no tag out, both staging slots
+empty, no heap operation, no group open and no record waiting on an output. Note that IDLE can read 1 while
+a test runs, and a second start is refused then. A start clears DONE and FAIL. The counters, the map-update
+sequence and the sticky STATUS bits keep their values through the test. The test runs on port 0 of all nine
+memories at once, with backgrounds of all zeros and all ones, and DONE follows 5,122 cycles after
+SELF_TEST_RUNNING is set. From C0 every read of a staging bank also reads its port 1 at the same address,
+and a wrong word on either port sets the bank's FAIL bit. At its end SELF_TEST.DONE is set, FAIL holds the
+result, and the heap count, the bitmap state and the group map are cleared, so firmware reloads them.
 
 Reset of one domain alone
 -------------------------

@@ -83,12 +83,13 @@ four cycles, because each 128-bit beat is written as four 32-bit words. The scan
 takes the lowest set bit, and holds that unit in a waiting register until the issuer gives it a tag. When
 word 511 is done the victim ends, its bank is free, V1 becomes V0, and V2 starts loading.
 
-The issuer gives each unit the lowest free tag and sends its descriptor. The tag is freed when the unit's
-first beat is accepted, and the unit's location and stale bit move into the staging slot with it. The
-return assembler writes beat b of slot s at staging address 256 s + b, folds it into the CRC, and after
-beat 255 decides: unknown tag, stale, failed or good. The destination takes slots in turn. A good unit goes
-out as 256 beats, followed by its map-update record. A failed unit gets a map-update record with the
-failed flag and no data. Stale and unknown-tag units are dropped.
+The issuer gives each unit the lowest tag that can be offered (interface description, Read descriptors) and
+sends its descriptor. The tag is freed when the unit's first beat is accepted, and the unit's location and
+stale bit move into the staging slot with it. The return assembler writes beat b of slot s at staging
+address 256 s + b, folds it into the CRC, and after beat 255 decides: unknown tag, stale, failed or good.
+The destination takes slots in turn. A good unit goes out as 256 beats, followed by its map-update record.
+A failed unit gets a map-update record with the failed flag and no data. Stale and unknown-tag units are
+dropped.
 
 Every 16 units make a wordline group. The first unit of a group takes the next address from the group map,
 and the destination waits while the group map is empty. When the engine drains with a group open, it fills
