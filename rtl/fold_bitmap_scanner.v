@@ -1,9 +1,11 @@
 `default_nettype none
 
 // Pops victims, fetches their valid bitmaps into two banks used in turn, and hands out the set bits of
-// the current victim as unit reads, lowest unit first. V0 is scanned from the front bank, V1 loads into
-// the other bank, and V2 waits with its fetch sent until a bank frees. An invalidation clears its unit
-// wherever the scanner holds it: bank, beat register, word register or waiting unit.
+// the current victim as unit reads, lowest unit first. V0 is scanned from the front bank one word a
+// cycle, V1 loads into the other bank, and V2 waits with its fetch sent until a bank frees. A word with
+// set bits waits in the word register, or behind it in the next-word register, while its units go out.
+// An invalidation clears its unit wherever the scanner holds it: either bank, beat register, word read,
+// word register, next-word register or waiting unit.
 
 module fold_bitmap_scanner (
   input  wire         clk,
@@ -73,9 +75,13 @@ module fold_bitmap_scanner (
   // scan
   reg  [9:0]  scan_word;
   reg         read_in_flight;
+  reg  [8:0]  flight_index;
   reg         word_full;
   reg  [31:0] word_bits;
   reg  [8:0]  word_index;
+  reg         next_full;
+  reg  [31:0] next_bits;
+  reg  [8:0]  next_index;
   reg         waiting;
   reg  [26:0] waiting_location;
 
@@ -84,10 +90,11 @@ module fold_bitmap_scanner (
   reg  [26:0] inv_captured;
   reg  [1:0]  inv_gap;
   reg  [1:0]  rmw_state;
-  reg         rmw_bank;
+  reg  [1:0]  rmw_banks;
   reg  [8:0]  rmw_address;
   reg  [4:0]  rmw_bit;
-  reg  [31:0] rmw_word;
+  reg  [31:0] rmw_word0;
+  reg  [31:0] rmw_word1;
 
   assign fetch_valid = fetch_pending;
   assign fetch_block = fetch_target;
@@ -121,23 +128,29 @@ module fold_bitmap_scanner (
   wire hits_victim0 = inv_active & (victim_count != 2'd0) & (inv_block == victim0);
   wire hits_victim1 = inv_active & victim_count[1] & (inv_block == victim1);
   wire rmw_start = hits_victim0 | hits_victim1;
-  wire hits_word = hits_victim0 & (inv_word == word_index);
-  wire [31:0] word_mask = hits_word ? (32'd1 << inv_bit) : 32'd0;
+  wire [1:0] rmw_start_banks = {(hits_victim0 & front_bank) | (hits_victim1 & !front_bank),
+                                (hits_victim0 & !front_bank) | (hits_victim1 & front_bank)};
+  wire [31:0] inv_bit_mask = 32'd1 << inv_bit;
+  wire [31:0] flight_mask = (hits_victim0 & (inv_word == flight_index)) ? inv_bit_mask : 32'd0;
+  wire [31:0] word_mask = (hits_victim0 & (inv_word == word_index)) ? inv_bit_mask : 32'd0;
+  wire [31:0] next_mask = (hits_victim0 & (inv_word == next_index)) ? inv_bit_mask : 32'd0;
   wire hits_beat = inv_active & beat_full & (beat_block == inv_block) & (beat_number == inv_captured[13:7]);
 
   // bank arbitration
   // A beat whose last word was promised by bmp_ready writes ahead of a pending read-modify-write on its bank,
   // so the beat register is free for the beat accepted in the same cycle.
   wire reserved = bmp_ready & beat_full;
-  wire rmw_owns_load_bank = (rmw_state != RMW_IDLE) & (rmw_bank == load_bank);
+  wire rmw_owns_load_bank = (rmw_state != RMW_IDLE) & rmw_banks[load_bank];
   wire load_go = loading & !(rmw_owns_load_bank & !((rmw_state == RMW_READ) & reserved));
-  wire rmw_read_go = (rmw_state == RMW_READ) & !(load_go & (load_bank == rmw_bank));
+  wire rmw_read_go = (rmw_state == RMW_READ) & !(load_go & rmw_banks[load_bank]);
   wire rmw_write_go = rmw_state == RMW_WRITE;
   wire scanning = (victim_count != 2'd0) & (loaded_count != 2'd0);
-  wire scan_request = scanning & !scan_word[9] & !read_in_flight & !word_full;
+  // A read goes out while the word register and the next-word register can take every word that is on
+  // its way, so reads follow one a cycle while the words that arrive are empty.
+  wire scan_request = scanning & !scan_word[9] & !next_full & !(word_full & read_in_flight);
   // A scan read is held off while an invalidation of V0 waits to start its read-modify-write, because a
   // word read then would miss the clear.
-  wire front_blocked = ((rmw_state != RMW_IDLE) & (rmw_bank == front_bank)) |
+  wire front_blocked = ((rmw_state != RMW_IDLE) & rmw_banks[front_bank]) |
                        hits_victim0 |
                        (load_go & (load_bank == front_bank));
   wire scan_go = scan_request & !front_blocked;
@@ -145,17 +158,19 @@ module fold_bitmap_scanner (
   wire load_complete = last_word & (load_beat == 7'd127);
 
   // victim end
-  wire victim_done = scanning & scan_word[9] & !read_in_flight & !word_full & (rmw_state == RMW_IDLE) &
-                     !inv_active;
+  wire victim_done = scanning & scan_word[9] & !read_in_flight & !word_full & !next_full &
+                     (rmw_state == RMW_IDLE) & !inv_active;
 
   // word register and waiting unit
   wire [31:0] front_read_data = front_bank ? bank1_read_data : bank0_read_data;
-  wire [31:0] rmw_read_data = rmw_bank ? bank1_read_data : bank0_read_data;
   wire unit_taken = waiting & unit_ready;
   wire extract = word_full & (!waiting | unit_taken);
   wire [31:0] word_remaining = extract ? (word_bits & (word_bits - 32'd1)) : word_bits;
   wire [31:0] word_next = word_remaining & ~word_mask;
-  wire [31:0] arriving_word = front_read_data & ~word_mask;
+  wire word_stays = word_full & (word_next != 32'd0);
+  wire [31:0] next_word = next_bits & ~next_mask;
+  wire [31:0] arriving_word = front_read_data & ~flight_mask;
+  wire arriving_set = read_in_flight & (arriving_word != 32'd0);
 
   reg [4:0] lowest_bit;
   integer   index;
@@ -180,8 +195,7 @@ module fold_bitmap_scanner (
   wire [1:0] pop_slot = victim_count - {1'b0, victim_done};
 
   assign bitmap_dropped = drop;
-  assign scanner_busy = (victim_count != 2'd0) | fetch_pending | beat_full | waiting | inv_active |
-                        (rmw_state != RMW_IDLE);
+  assign scanner_busy = (victim_count != 2'd0) | fetch_pending | beat_full | waiting | (rmw_state != RMW_IDLE);
 
   // beat register next state
   wire capture = bmp_valid & bmp_ready;
@@ -210,9 +224,9 @@ module fold_bitmap_scanner (
     end
   end
 
-  wire rmw_bank_next = rmw_start ? (hits_victim0 ? front_bank : !front_bank) : rmw_bank;
+  wire [1:0] rmw_banks_next = rmw_start ? rmw_start_banks : rmw_banks;
   wire rmw_blocks_last_word = ((rmw_state_next == RMW_WAIT) | (rmw_state_next == RMW_WRITE)) &
-                              (rmw_bank_next == load_bank);
+                              rmw_banks_next[load_bank];
   wire inv_accept = bmp_inv_valid & bmp_inv_ready;
   wire [1:0] inv_gap_next = inv_accept ? 2'd3 : ((inv_gap != 2'd0) ? inv_gap - 2'd1 : 2'd0);
 
@@ -230,13 +244,14 @@ module fold_bitmap_scanner (
       scan_word <= 10'd0;
       read_in_flight <= 1'b0;
       word_full <= 1'b0;
+      next_full <= 1'b0;
       waiting <= 1'b0;
       inv_active <= 1'b0;
       inv_gap <= 2'd0;
       bmp_inv_ready <= 1'b0;
       inv_valid <= 1'b0;
       rmw_state <= RMW_IDLE;
-      rmw_bank <= 1'b0;
+      rmw_banks <= 2'b00;
     end else if (clear) begin
       victim_count <= 2'd0;
       loaded_count <= 2'd0;
@@ -248,6 +263,7 @@ module fold_bitmap_scanner (
       scan_word <= 10'd0;
       read_in_flight <= 1'b0;
       word_full <= 1'b0;
+      next_full <= 1'b0;
       waiting <= 1'b0;
       inv_active <= 1'b0;
       bmp_inv_ready <= 1'b0;
@@ -282,11 +298,8 @@ module fold_bitmap_scanner (
         scan_word <= scan_word + 10'd1;
       end
       read_in_flight <= scan_go;
-      if (read_in_flight) begin
-        word_full <= arriving_word != 32'd0;
-      end else begin
-        word_full <= word_full & (word_next != 32'd0);
-      end
+      word_full <= word_stays | (next_full ? (next_word != 32'd0) : arriving_set);
+      next_full <= word_stays & (next_full | arriving_set);
 
       // waiting unit
       if (extract) begin
@@ -301,7 +314,7 @@ module fold_bitmap_scanner (
       bmp_inv_ready <= !hold & (inv_gap_next == 2'd0);
       inv_valid <= inv_active;
       rmw_state <= rmw_state_next;
-      rmw_bank <= rmw_bank_next;
+      rmw_banks <= rmw_banks_next;
     end
   end
 
@@ -325,13 +338,24 @@ module fold_bitmap_scanner (
       beat_block <= bmp_block;
     end
 
+    // word register and next-word register
     if (scan_go) begin
-      word_index <= scan_word[8:0];
+      flight_index <= scan_word[8:0];
     end
-    if (read_in_flight) begin
-      word_bits <= arriving_word;
-    end else if (word_full) begin
+    if (word_stays) begin
       word_bits <= word_next;
+    end else if (next_full) begin
+      word_bits <= next_word;
+      word_index <= next_index;
+    end else if (read_in_flight) begin
+      word_bits <= arriving_word;
+      word_index <= flight_index;
+    end
+    if (word_stays & !next_full & read_in_flight) begin
+      next_bits <= arriving_word;
+      next_index <= flight_index;
+    end else if (next_full) begin
+      next_bits <= next_word;
     end
 
     if (extract) begin
@@ -350,7 +374,8 @@ module fold_bitmap_scanner (
       rmw_bit <= inv_bit;
     end
     if (rmw_state == RMW_WAIT) begin
-      rmw_word <= rmw_read_data & ~(32'd1 << rmw_bit);
+      rmw_word0 <= bank0_read_data & ~(32'd1 << rmw_bit);
+      rmw_word1 <= bank1_read_data & ~(32'd1 << rmw_bit);
     end
   end
 
@@ -376,21 +401,21 @@ module fold_bitmap_scanner (
   // bank ports
   wire [8:0]  load_address = {beat_number, word_count};
   wire [31:0] load_word = beat_data[32*word_count +: 32];
-  wire rmw_bank0 = (rmw_read_go | rmw_write_go) & !rmw_bank;
-  wire rmw_bank1 = (rmw_read_go | rmw_write_go) & rmw_bank;
+  wire rmw_bank0 = (rmw_read_go | rmw_write_go) & rmw_banks[0];
+  wire rmw_bank1 = (rmw_read_go | rmw_write_go) & rmw_banks[1];
   wire load_bank0 = load_go & !load_bank;
   wire load_bank1 = load_go & load_bank;
   wire scan_bank0 = scan_go & !front_bank;
   wire scan_bank1 = scan_go & front_bank;
 
   assign bank0_enable = rmw_bank0 | load_bank0 | scan_bank0;
-  assign bank0_write = (rmw_write_go & !rmw_bank) | load_bank0;
+  assign bank0_write = (rmw_write_go & rmw_banks[0]) | load_bank0;
   assign bank0_address = rmw_bank0 ? rmw_address : (load_bank0 ? load_address : scan_word[8:0]);
-  assign bank0_write_data = rmw_bank0 ? rmw_word : load_word;
+  assign bank0_write_data = rmw_bank0 ? rmw_word0 : load_word;
   assign bank1_enable = rmw_bank1 | load_bank1 | scan_bank1;
-  assign bank1_write = (rmw_write_go & rmw_bank) | load_bank1;
+  assign bank1_write = (rmw_write_go & rmw_banks[1]) | load_bank1;
   assign bank1_address = rmw_bank1 ? rmw_address : (load_bank1 ? load_address : scan_word[8:0]);
-  assign bank1_write_data = rmw_bank1 ? rmw_word : load_word;
+  assign bank1_write_data = rmw_bank1 ? rmw_word1 : load_word;
 
 endmodule
 

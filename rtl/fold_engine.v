@@ -97,7 +97,7 @@ module fold_engine #(
     .rst_n_out (apb_rst_n)
   );
 
-  // Core reset seen on pclk, to hold pready low while the core is in reset
+  // Core reset seen on pclk, for the APB slave
   wire core_active;
 
   fold_reset_synchronizer u_core_active_sync (

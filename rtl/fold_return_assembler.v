@@ -3,6 +3,8 @@
 // CRC-32. The tag is looked up in the issuer when the first beat of a unit is accepted, and the slot keeps
 // the unit's old location with its unknown, stale and failed marks. After the 256th beat the slot is full
 // and waits for the destination, which takes the two slots in turn and releases them when it is done.
+// After a core reset the decoder can still be part way through a unit, so beats numbered other than 0
+// are accepted and dropped where a unit's first beat is due, until the first beat numbered 0.
 `default_nettype none
 
 module fold_return_assembler (
@@ -46,16 +48,21 @@ module fold_return_assembler (
   // fill position
   reg       fill_slot;
   reg [7:0] fill_beat;
+  reg       framed;
 
-  wire first_beat = accept && fill_beat == 8'd0;
-  wire final_beat = accept && fill_beat == 8'd255;
+  wire stray = accept && fill_beat == 8'd0 && !framed && ret_hdr[14:7] != 8'd0;
+  wire taken = accept && !stray;
+  wire first_beat = taken && fill_beat == 8'd0;
+  wire final_beat = taken && fill_beat == 8'd255;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_slot <= 1'b0;
       fill_beat <= 8'd0;
-    end else if (accept) begin
+      framed <= 1'b0;
+    end else if (taken) begin
       fill_beat <= fill_beat + 8'd1;
+      framed <= 1'b1;
       if (final_beat)
         fill_slot <= !fill_slot;
     end
@@ -98,7 +105,7 @@ module fold_return_assembler (
     if (!rst_n)
       beat_valid <= 1'b0;
     else
-      beat_valid <= accept;
+      beat_valid <= taken;
   end
 
   // staging write
@@ -209,7 +216,7 @@ module fold_return_assembler (
   assign slot1_location = location_pair[53:27];
 
   // ready
-  wire       part_way = accept ? fill_beat != 8'd255 : fill_beat != 8'd0;
+  wire       part_way = taken ? fill_beat != 8'd255 : fill_beat != 8'd0;
   wire       slot_next = final_beat ? !fill_slot : fill_slot;
   wire       ready_next = !hold && (part_way || next_free[slot_next]);
 
