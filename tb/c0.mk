@@ -67,3 +67,6 @@ include tb/port1_self_test.mk
 
 # Stuck-at classes of the memory clock gate enables, in mission mode and in the self-test
 include tb/gate_faults.mk
+
+# Cases of the scan rate, invalidations, return framing, idle and APB completion against a core reset
+include tb/engine_cases.mk

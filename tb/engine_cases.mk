@@ -1,0 +1,128 @@
+# Own bench of the engine cases found in release 2.2, included by tb/c0.mk
+
+ENGINE_CASES := $(BUILD)/engine_cases
+ENGINE_CASES_TOP := engine_cases_tb
+ENGINE_CASES_BENCH := tb/engine_cases_tb.sv
+ENGINE_CASES_BEFORE := 2fde341
+
+.PHONY: engine-cases engine-cases-before
+
+# Runs as test:OUTSTANDING
+# The scan rate at the latency tolerance is checked at both ends of the accepted range.
+ENGINE_CASES_PLAN := scan_rate:40 double_victim:40 return_framing:40 idle_invalidation:40 apb_core_reset:40 \
+  scan_rate:24
+ENGINE_CASES_SIZES := $(sort $(foreach run,$(ENGINE_CASES_PLAN),$(lastword $(subst :, ,$(run)))))
+ENGINE_CASES_RUN_COUNT := $(words $(ENGINE_CASES_PLAN) $(ENGINE_CASES_PLAN))
+
+# The memory models print every access, which would fill the logs.
+ENGINE_CASES_QUIET := grep -v -E '^ +[0-9]+ (Reading|Writing) '
+
+# Four-state runs
+# $(call engine_cases_four_state,RTL FILES,FOLDER) runs the plan one test after another and lists each
+# run in FOLDER/four_state.runs as: simulator, test, OUTSTANDING, exit status, log.
+define engine_cases_four_state
+for run in $(ENGINE_CASES_PLAN); do \
+  test=$${run%:*}; \
+  outstanding=$${run#*:}; \
+  log=$(2)/four_state/$$test-$$outstanding.log; \
+  /usr/bin/time -f '%e s' -o $$log.time $(call OWN_BENCH_SIM,$(ENGINE_CASES_TOP)) \
+    -DENGINE_CASES_OUTSTANDING=$$outstanding $(1) $(ENGINE_CASES_BENCH) +test=$$test 2>&1 \
+    | $(ENGINE_CASES_QUIET) > $$log && status=0 || status=$${PIPESTATUS[0]}; \
+  echo "four-state $$test $$outstanding $$status $$log" >> $(2)/four_state.runs; \
+done
+endef
+
+# Two-state runs
+# One build for each OUTSTANDING, because the parameter is fixed when the model is built. A build
+# that fails lists its tests with the status "build".
+define engine_cases_two_state
+for outstanding in $(ENGINE_CASES_SIZES); do \
+  build=$(2)/two_state/build_$$outstanding; \
+  if /usr/bin/time -f '%e s' -o $$build.time \
+      $(call OWN_BENCH_VERILATE,$(ENGINE_CASES_TOP),$$build) -DENGINE_CASES_OUTSTANDING=$$outstanding \
+      $(1) $(ENGINE_CASES_BENCH) > $$build.log 2>&1; then \
+    built=1; \
+  else \
+    built=0; \
+  fi; \
+  for run in $(ENGINE_CASES_PLAN); do \
+    [ "$${run#*:}" = "$$outstanding" ] || continue; \
+    test=$${run%:*}; \
+    if [ $$built = 0 ]; then \
+      echo "two-state $$test $$outstanding build $$build.log" >> $(2)/two_state.runs; \
+      continue; \
+    fi; \
+    log=$(2)/two_state/$$test-$$outstanding.log; \
+    /usr/bin/time -f '%e s' -o $$log.time $$build/V$(ENGINE_CASES_TOP) +test=$$test 2>&1 \
+      | $(ENGINE_CASES_QUIET) > $$log && status=0 || status=$${PIPESTATUS[0]}; \
+    echo "two-state $$test $$outstanding $$status $$log" >> $(2)/two_state.runs; \
+  done; \
+done
+endef
+
+# Both simulators side by side, so that at most two simulations run at once
+define engine_cases_runs
+rm -rf $(2) && mkdir -p $(2)/four_state $(2)/two_state; \
+: > $(2)/four_state.runs; \
+: > $(2)/two_state.runs; \
+( $(call engine_cases_four_state,$(1),$(2)) ) & \
+( $(call engine_cases_two_state,$(1),$(2)) ); \
+wait; \
+cat $(2)/four_state.runs $(2)/two_state.runs > $(2)/runs
+endef
+
+# Verdicts
+# A run passes only on exit status 0 with the bench's PASS line, and is judged failing only on the
+# bench's FAIL line. A run with neither did not run to its end.
+define engine_cases_verdicts
+while read -r simulator test outstanding status log; do \
+  name="$$simulator $$test $$outstanding"; \
+  if [ "$$status" = 0 ] && grep -q '^ENGINE CASES PASS:' $$log; then \
+    echo "PASS $$name: $$(tail -1 $$log.time)"; \
+  elif [ "$$status" != build ] && grep -q '^ENGINE CASES FAIL:' $$log; then \
+    echo "FAIL $$name: $$(grep -m1 '^ENGINE CASES FAIL:' $$log | sed 's/^.*, //'), first $$(grep -m1 '^ENGINE CASES ERROR' $$log \
+      | sed 's/^ENGINE CASES ERROR [a-z_]* //'), $$(tail -1 $$log.time)"; \
+  else \
+    echo "FAIL $$name: did not run to its end (status $$status, $$log)"; \
+  fi; \
+done < $(1)
+endef
+
+# Figures of the four-state runs
+define engine_cases_figures
+while read -r simulator test outstanding status log; do \
+  [ "$$simulator" = four-state ] || continue; \
+  grep '^ENGINE CASES FIGURE' $$log | sed "s/^ENGINE CASES FIGURE /OUTSTANDING $$outstanding: /" || true; \
+done < $(1)
+endef
+
+# Bench on the RTL
+engine-cases:
+	@$(call engine_cases_runs,$(RTL),$(ENGINE_CASES)/rtl)
+	@$(call engine_cases_figures,$(ENGINE_CASES)/rtl/runs) | tee $(ENGINE_CASES)/rtl/figures
+	@$(call engine_cases_verdicts,$(ENGINE_CASES)/rtl/runs) | tee $(ENGINE_CASES)/rtl/verdicts
+	@test "$$(grep -c '^PASS ' $(ENGINE_CASES)/rtl/verdicts)" -eq $(ENGINE_CASES_RUN_COUNT)
+
+# Bench on the RTL of release 2.2
+# Passes only when every run fails with an error of the bench's own, not by stopping short, so each
+# test is seen to catch the fault that it was written for.
+engine-cases-before:
+	@rm -rf $(ENGINE_CASES)/before && mkdir -p $(ENGINE_CASES)/before/export
+	@git archive $(ENGINE_CASES_BEFORE) rtl | tar -x -C $(ENGINE_CASES)/before/export
+	@test -n "$$(ls $(ENGINE_CASES)/before/export/rtl/*.v)"
+	@$(call engine_cases_runs,$(ENGINE_CASES)/before/export/rtl/*.v,$(ENGINE_CASES)/before/runs)
+	@$(call engine_cases_figures,$(ENGINE_CASES)/before/runs/runs) | tee $(ENGINE_CASES)/before/figures
+	@$(call engine_cases_verdicts,$(ENGINE_CASES)/before/runs/runs) > $(ENGINE_CASES)/before/verdicts
+	@missed=0; \
+	while read -r verdict simulator test outstanding detail; do \
+	  outstanding=$${outstanding%:}; \
+	  if [ "$$verdict" = FAIL ] && [[ "$$detail" != *"did not run to its end"* ]]; then \
+	    echo "caught by $$simulator $$test at OUTSTANDING $$outstanding: $$detail"; \
+	  else \
+	    echo "MISSED by $$simulator $$test at OUTSTANDING $$outstanding: $$verdict $$detail"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done < $(ENGINE_CASES)/before/verdicts; \
+	runs=$$(wc -l < $(ENGINE_CASES)/before/verdicts); \
+	echo "release 2.2: $$runs runs, $$missed missed"; \
+	test "$$runs" -eq $(ENGINE_CASES_RUN_COUNT) && test "$$missed" -eq 0
