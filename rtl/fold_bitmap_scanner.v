@@ -338,24 +338,8 @@ module fold_bitmap_scanner (
       beat_block <= bmp_block;
     end
 
-    // word register and next-word register
     if (scan_go) begin
       flight_index <= scan_word[8:0];
-    end
-    if (word_stays) begin
-      word_bits <= word_next;
-    end else if (next_full) begin
-      word_bits <= next_word;
-      word_index <= next_index;
-    end else if (read_in_flight) begin
-      word_bits <= arriving_word;
-      word_index <= flight_index;
-    end
-    if (word_stays & !next_full & read_in_flight) begin
-      next_bits <= arriving_word;
-      next_index <= flight_index;
-    end else if (next_full) begin
-      next_bits <= next_word;
     end
 
     if (extract) begin
@@ -373,10 +357,65 @@ module fold_bitmap_scanner (
       rmw_address <= inv_word;
       rmw_bit <= inv_bit;
     end
-    if (rmw_state == RMW_WAIT) begin
-      rmw_word0 <= bank0_read_data & ~(32'd1 << rmw_bit);
-      rmw_word1 <= bank1_read_data & ~(32'd1 << rmw_bit);
+  end
+
+  // word register and next-word register behind their own clock gates
+  // The word register opens only for a bit taken or cleared, a word moved up from the next-word register
+  // or a word read arriving, so it stays shut while a word waits for the issuer.
+  wire word_hit = |word_mask;
+  wire next_hit = |next_mask;
+  wire next_load = word_stays & !next_full & read_in_flight;
+  wire word_clock;
+  wire next_clock;
+
+  fold_clock_gate u_word_gate (
+    .clk(clk),
+    .enable((word_full & (extract | word_hit)) | next_full | read_in_flight),
+    .test_enable(test_enable),
+    .gated_clk(word_clock)
+  );
+
+  always @(posedge word_clock) begin
+    if (word_stays) begin
+      word_bits <= word_next;
+    end else if (next_full) begin
+      word_bits <= next_word;
+      word_index <= next_index;
+    end else if (read_in_flight) begin
+      word_bits <= arriving_word;
+      word_index <= flight_index;
     end
+  end
+
+  fold_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load | (next_full & next_hit)),
+    .test_enable(test_enable),
+    .gated_clk(next_clock)
+  );
+
+  always @(posedge next_clock) begin
+    if (next_load) begin
+      next_bits <= arriving_word;
+      next_index <= flight_index;
+    end else begin
+      next_bits <= next_word;
+    end
+  end
+
+  // read-modify-write words behind their own clock gate
+  wire rmw_clock;
+
+  fold_clock_gate u_rmw_gate (
+    .clk(clk),
+    .enable(rmw_state == RMW_WAIT),
+    .test_enable(test_enable),
+    .gated_clk(rmw_clock)
+  );
+
+  always @(posedge rmw_clock) begin
+    rmw_word0 <= bank0_read_data & ~(32'd1 << rmw_bit);
+    rmw_word1 <= bank1_read_data & ~(32'd1 << rmw_bit);
   end
 
   // beat data behind its own clock gate

@@ -52,7 +52,6 @@ module fold_heap (
   reg  [10:0] node_next;
   reg         at_root;
   reg         parent_is_root;
-  reg         load_last;
   reg         moved;
   reg         child_bank;
   reg  [31:0] root;
@@ -68,8 +67,12 @@ module fold_heap (
   assign heap_busy = !state[IDLE];
 
   // operation start
-  wire pop_start = state[IDLE] & !hold & pop_request & !pop_valid & (count != 11'd0);
+  // An insert taken in the cycle in which a pop could start goes first, and the pop starts once the
+  // insert has sifted up. cand_ready then stays low for a cycle, so that a waiting pop is never passed
+  // by a second insert.
   wire insert_start = cand_valid & cand_ready;
+  wire pop_start = state[IDLE] & !hold & pop_request & !pop_valid & (count != 11'd0) & !insert_start;
+  wire pop_waiting = pop_request & !pop_start & (count_next != 11'd0);
 
   // node locations
   // Node n (1 to 1,024) is held at address n/2 - 1 of bank n mod 2, so siblings share an address.
@@ -107,12 +110,7 @@ module fold_heap (
     count_next = count;
     node_next = node;
     if (state[IDLE]) begin
-      // A pop and an insert in the same cycle sink the new entry from the root, so the pop still
-      // takes the old root.
-      if (pop_start & insert_start) begin
-        state_next[DOWN_START] = 1'b1;
-        node_next = count;
-      end else if (pop_start) begin
+      if (pop_start) begin
         count_next = count - 11'd1;
         node_next = count;
         state_next[POP_LAST] = count != 11'd1;
@@ -165,7 +163,6 @@ module fold_heap (
       node <= 11'd1;
       at_root <= 1'b1;
       parent_is_root <= 1'b1;
-      load_last <= 1'b0;
       moved <= 1'b0;
       child_bank <= 1'b0;
       left_exists <= 1'b0;
@@ -178,12 +175,8 @@ module fold_heap (
       node <= node_next;
       at_root <= node_next == 11'd1;
       parent_is_root <= node_next[10:2] == 9'd0;
-      cand_ready <= !hold & !clear & state_next[IDLE] & (count_next != FULL);
+      cand_ready <= !hold & !clear & state_next[IDLE] & !pop_waiting & (count_next != FULL);
       pop_valid <= pop_start;
-
-      if (pop_start) begin
-        load_last <= !insert_start;
-      end
 
       if (insert_start) begin
         moved <= 1'b0;
@@ -218,7 +211,7 @@ module fold_heap (
 
     if (insert_start) begin
       sinking <= cand_entry;
-    end else if (state[DOWN_START] & load_last) begin
+    end else if (state[DOWN_START]) begin
       sinking <= node[0] ? bank1_read_data : bank0_read_data;
     end
 
@@ -238,7 +231,7 @@ module fold_heap (
 
     // The sinking entry is parked in the root while the children are compared, and a promoted child
     // replaces it in the next cycle. This keeps the root load off the compare path.
-    if (state[IDLE] & insert_start & !pop_start & (count == 11'd0)) begin
+    if (state[IDLE] & insert_start & (count == 11'd0)) begin
       root <= cand_entry;
     end else if (state[DOWN_COMPARE] & at_root) begin
       root <= sinking;
