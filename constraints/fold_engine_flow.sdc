@@ -10,14 +10,6 @@ set constraints [file dirname [info script]]
 source [file join $constraints fold_engine_electrical.sdc]
 source [file join $constraints fold_engine_budgets.sdc]
 
-# Memory late derate for repair
-# Repair works to the memories' late factor of 2.60, below the 2.90 that sign-off times them with. At
-# 2.90 the buffers that repair adds on the group map's paths left one or two gcell edges over at its
-# south-west corner after the last global route (runs c0-15b to c0-15e), and the layout repaired at 2.60
-# meets every sign-off mode and corner at 2.90 (run c0-15).
-set_timing_derate -late -cell_delay 2.60 $sram_cells
-set_timing_derate -late -cell_check 2.60 $sram_cells
-
 # Crossings
 # The bounds are those of the mission modes. Where those drop the hold check across the two clocks, this
 # set checks it against the same edge, as in shift, where the tester drives both clocks from one edge,

@@ -102,8 +102,10 @@ proc place_row {names left pitch edge} {
     }
 }
 
+# The pitch steps by half a met2 track, so that a row can use all of its span. Each pin still goes to the
+# nearest track of its layer.
 proc row_pitch {count span} {
-    set pitch [expr {floor($span / $count / 0.46) * 0.46}]
+    set pitch [expr {floor($span / $count / 0.23) * 0.23}]
     expr {min(max($pitch, 0.46), 2.76)}
 }
 
@@ -133,7 +135,7 @@ foreach pattern {ret_valid ret_ready ret_hdr* ret_data* dst_data* dst_hdr* dst_r
     lappend south {*}[ports_matching $pattern]
 }
 # The pins are placed before the macros, so the group map's west edge comes from the same
-# columns as in macro_placement.tcl: edge strip 30 um and channel 60 um.
+# columns as in macro_placement.tcl: edge strip 30 um and channel 60 um, then down to a gcell line.
 set core_urx [expr {[$core xMax] / double($dbu)}]
 set map_width 0.0
 foreach master [[ord::get_db] getLibs] {
@@ -147,6 +149,7 @@ if {$map_width == 0.0} {
     error "io_pins: no sky130_sram_1kbyte_1rw1r_32x256_8 in the libraries"
 }
 set group_map_west [expr {$core_urx - 30.0 - $channel - 2 * $bank_width - 60.0 - $map_width}]
+set group_map_west [expr {floor($group_map_west / 6.9 + 1e-9) * 6.9}]
 set south_span [expr {$group_map_west - 10.0 - $south_pocket_west}]
 set south_pitch [row_pitch [llength $south] $south_span]
 set south_left $south_pocket_west

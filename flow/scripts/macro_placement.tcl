@@ -78,6 +78,11 @@ if {$layout eq "compact"} {
     set map_column [to_grid [expr {($column1 + $bank_width + $column2 - $map_width) / 2.0}]]
 }
 
+# The group map's west edge is moved west onto a gcell line. An edge inside a gcell leaves that column
+# partly blocked, and the router then ran one track over at the corners of the column, where the wires
+# along the map's foot and top turn into its west face (runs c0-15b and c0-16a).
+set map_column [to_grid [expr {floor($map_column / 6.9 + 1e-9) * 6.9}]]
+
 # Rows
 set south_top [top_on_grid [expr {$core_lly + $south_strip + $bank_height}] up]
 set south_row [to_grid [expr {$south_top - $bank_height}]]
