@@ -64,7 +64,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. rst_n also clears u_core_active_sync, a two-flop synchronizer on pclk, whose output the APB slave reads only through a further two-flop synchronizer (u_apb.u_core_up_sync), so a core reset of any length reaches the pclk logic as synchronized data and clears no other pclk register"
 
 # APB handshake
 [[crossing]]
@@ -76,6 +76,16 @@ reason = "APB request into the core clock"
 scheme = "synchroniser"
 from = ["u_apb.acknowledge"]
 reason = "core acknowledge back into the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_seen"]
+reason = "the pclk side's record of a core reset, into the core clock, where it lets the core arm"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.armed"]
+reason = "core armed after its reset, back into the APB clock, where it clears the record of the reset"
 
 [[crossing]]
 scheme = "qualified"
