@@ -411,7 +411,8 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift observation-check gate-capture gate-capture-negative reset-sim em-check memory-clock-benches issuer-lookup-bench \
-  port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate
+  port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate engine-cases \
+  engine-cases-before engine-cases-negative
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -437,7 +438,7 @@ signoff: $(FINAL_DEF) power-sources $(C0)/design.json
 
 # Continuous integration
 # Every step runs, and the run fails if any step failed.
-CI_STEPS := signoff-front synth place cts equiv-place early floorplan-check
+CI_STEPS := signoff-front engine-cases synth place cts equiv-place early floorplan-check
 AFTER_PLACE := cts equiv-place early floorplan-check
 .PHONY: signoff-front floorplan-check
 signoff-front: $(C0)/design.json

@@ -126,3 +126,37 @@ engine-cases-before:
 	runs=$$(wc -l < $(ENGINE_CASES)/before/verdicts); \
 	echo "release 2.2: $$runs runs, $$missed missed"; \
 	test "$$runs" -eq $(ENGINE_CASES_RUN_COUNT) && test "$$missed" -eq 0
+
+# Mutants
+# The sign-off's mutation check left two APB slave mutants alive, which the locked bench cannot reach:
+# the error branch of a refused access taken out of the response registers, and the synchronized armed
+# line inverted. Each copy of the RTL carries one of them as an edit, and the APB test must fail on it
+# with an error of its own. An edit that matches no line stops the target. A third survivor, psel stuck at
+# 1 in access_end, is the same logic for every APB3 master, since penable is high only with psel.
+engine_cases_mutant_refuse := s/^    end else if (refuse) begin$$/    end else if (1'b0) begin/
+engine_cases_mutant_armed := s/^    .data_out (armed_seen)$$/    .data_out (armed_seen_inverted)/; s/^  wire       armed_seen;$$/  wire       armed_seen_inverted;\n  wire       armed_seen = !armed_seen_inverted;/
+
+.PHONY: engine-cases-negative
+engine-cases-negative:
+	@missed=0; \
+	for mutant in refuse armed; do \
+	  folder=$(ENGINE_CASES)/mutant_$$mutant; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp $(RTL) $$folder/rtl/; \
+	  case $$mutant in \
+	    refuse) sed -i -e "$(engine_cases_mutant_refuse)" $$folder/rtl/fold_apb_slave.v ;; \
+	    armed) sed -i -e "$(engine_cases_mutant_armed)" $$folder/rtl/fold_apb_slave.v ;; \
+	  esac; \
+	  if cmp -s rtl/fold_apb_slave.v $$folder/rtl/fold_apb_slave.v; then \
+	    echo "mutant $$mutant: the edit does not change fold_apb_slave.v"; exit 1; \
+	  fi; \
+	  $(call OWN_BENCH_SIM,$(ENGINE_CASES_TOP)) -DENGINE_CASES_OUTSTANDING=40 \
+	    $(addprefix $$folder/rtl/,$(notdir $(RTL))) $(ENGINE_CASES_BENCH) +test=apb_core_reset 2>&1 \
+	    | $(ENGINE_CASES_QUIET) > $$folder/run.log || true; \
+	  if grep -q '^ENGINE CASES FAIL:' $$folder/run.log; then \
+	    echo "mutant $$mutant: caught, $$(grep -m1 '^ENGINE CASES ERROR' $$folder/run.log | cut -c1-160)"; \
+	  else \
+	    echo "mutant $$mutant: MISSED ($$folder/run.log)"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "engine cases mutants: 2 runs, $$missed missed"; \
+	test $$missed -eq 0
