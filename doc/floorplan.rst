@@ -262,7 +262,7 @@ Macro placement
      - MXR90
      - port 0 west: channel, port 1 east: east strip
    * - u_group_map
-     - 1,223.48
+     - 1,221.30
      - 166.40
      - MXR90
      - data west: south pocket column, control south: south strip
@@ -274,7 +274,10 @@ that grid and the north row down. The group map stands one met5 strap pitch (110
 row's foot, so that the south row's straps still land on its ring bars (see below), and its top edge
 (646.18 um) is off that grid. The rows under it carry the south pins' logic and the wires from the column
 to staging bank 2's port 0, which overflowed the 45 um strip at the map's south-west corner while the map
-stood on the staging row's foot (runs r6-e and r6-f).
+stood on the staging row's foot (runs r6-e and r6-f). From C0's run c0-16 the map's west edge is moved
+2.18 um west, onto a gcell line (177 x 6.9 um). With the edge inside a gcell, that column of gcells was
+partly blocked, and the last global route ran one track over at the map's south-west and north-west
+corners (runs c0-15b and c0-16a).
 The pockets come out 747.8 um wide, with 270.3 um of rows beside the group map, and the band holds 276.7
 um of rows between the halos.
 
@@ -326,10 +329,15 @@ Pins
      - met3, at the height of the matching ``pt_in_*`` bit
    * - South
      - ``ret_*``, then ``dst_*``, from the west edge of the south pocket eastward
-     - met2 and met4 in turn, 0.92 um
+     - met2 and met4 in turn, 0.69 um apart, so 1.38 um on each layer
    * - North
      - ``clk`` at the centre, heap and bitmap ports to the west, the rest to the east
      - met2 and met4 in turn, 0.92 um, centred over the north pocket
+
+The south row takes the widest pitch that fits between the pocket's west edge and 10 um short of the group
+map, in steps of half a met2 track, and each pin goes to the nearest track of its layer. Its 388 pins stood
+0.46 um apart up to C0's run c0-15, in 178 um of the span, and the pin field then kept a gcell edge over
+(run c0-16c). At 0.69 um they reach to x = 1,207.7 um.
 
 The pass-through bits are spread over the whole core height, so that 122 bits cross the south macro row and
 121 the north row on met5, and 47 cross in the band on met3. Any port that no group names goes at the east

@@ -86,8 +86,8 @@ the strap ends.
 Power by group
 ~~~~~~~~~~~~~~
 
-The workload draws 73.5 mW at tt on C0 of release 2.2 (run c0-15) and drew 73.9 mW on release 2.1's
-c0-14, against 88.9 mW on A0 (route-8). ``make
+The workload draws 74.0 mW at tt on C0 of release 2.3 (run c0-16). It drew 73.5 mW on release 2.2's
+c0-15 and 73.9 mW on release 2.1's c0-14, against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
 
@@ -98,15 +98,19 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - A0, route-8 (mW)
      - C0, c0-14 (mW)
      - C0, c0-15 (mW)
+     - C0, c0-16 (mW)
    * - Memory clock pins
      - 26.29
      - 13.06
      - 13.06
+     - 13.20
    * - Memory outputs and leakage
      - 0.28
      - 0.27
      - 0.26
+     - 0.29
    * - Memory allowance of the limits (9 x 3 mW)
+     - 27.00
      - 27.00
      - 27.00
      - 27.00
@@ -114,34 +118,42 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - 8.80
      - 8.41
      - 8.47
+     - 8.42
    * - Clock gates
      - 0.12
      - 0.18
      - 0.18
+     - 0.19
    * - Registers
      - 9.96
      - 8.36
      - 8.32
+     - 8.27
    * - Spare cells
      - 0.70
+     - 0.49
      - 0.49
      - 0.49
    * - Repair buffers
      - 13.81
      - 13.93
      - 13.38
+     - 14.19
    * - Logic
      - 1.03
      - 1.35
      - 1.30
+     - 1.16
    * - Port buffers
      - 0.94
      - 0.91
      - 1.02
+     - 0.79
    * - Total
      - 88.93
      - 73.95
      - 73.47
+     - 74.00
 
 In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
 group map, although the workload selects the heap banks and the group map in 0.04% of cycles, the bitmap
@@ -157,6 +169,12 @@ reductions, which switch with every mission read, and the repair buffers 0.34 mW
 draws 0.48 mW less than c0-14. Its 13 observation registers, clocked every cycle, cost about 0.05 mW by
 estimate, which the changes of a new placement cover: the repair buffers take 0.55 mW less and the port
 buffers 0.11 mW more.
+
+Release 2.3 (c0-16) draws 0.52 mW more than c0-15. Its scanner has a next-word register and a second
+read-modify-write word, and the read-modify-write words, the word register and the next-word register sit
+behind clock gates of their own. Without those gates the first layout of the release drew 75.70 mW
+(c0-16d), with the clock tree 1.67 mW above c0-15. The repair buffers take 0.81 mW more, since repair now
+works to the memories' sign-off late factor of 2.90, and the clock tree 0.05 mW less.
 
 The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
 selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving

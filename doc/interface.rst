@@ -62,7 +62,8 @@ drives comes straight from a register, and no input reaches an output in the sam
 high while its valid is low.
 
 While the core reset is asserted, and until the first rising edge of ``clk`` after the internal reset is
-released, every ready and every valid that the engine drives is low. Internal release happens on the
+released, every ready and every valid that the engine drives on a ``clk`` port is low. The APB3 section
+gives what ``pready`` does. Internal release happens on the
 second rising edge of ``clk`` after ``rst_n`` rises. A record presented in the first cycle after the
 release is taken once its ready is high, and is handled like any other.
 
@@ -115,9 +116,10 @@ Candidate insert (north)
 
 A block is named by ``{pool, block}`` everywhere below. Bits 31:0 are stored as the heap entry. After an
 insert, ``cand_ready`` stays low while the entry sifts up, for at most 24 cycles when no pop is under way.
-An insert into an empty heap needs no sift, and ``cand_ready`` stays high. An insert taken in the cycle in
-which a pop starts does not change that pop, which takes the old root, and the new entry then sinks from
-the root. Among entries with equal valid counts the order of pops is free in A0.
+An insert into an empty heap needs no sift. When an insert is taken in a cycle in which a pop could
+start, the insert goes first and the pop follows its sift-up, so the pop takes the root as the insert left
+it, which can be the new entry. ``cand_ready`` stays low while a pop waits, so a pop is passed by one
+insert at most. Among entries with equal valid counts the order of pops is free in A0.
 
 In B0 the sift-down after a pop promotes the older of two sibling entries with equal valid counts (the one
 with the larger ``age``), and the left sibling when their ages are equal too, as A0 does for every tie.
@@ -195,8 +197,9 @@ Invalidations have their own port, so that they pass bitmap beats that are waiti
      - ``[13:0]`` unit, ``[25:14]`` block, ``[26]`` pool, ``[31:27]`` reserved.
 
 An invalidation accepted at edge t is applied to every holder of that unit from edge t + 1 on: the valid
-bit in a bitmap bank or in the beat register, the scanner's word register, the unit waiting for a tag, the
-tag table and both staging slots. A unit that it reaches is never written to the destination and gets no
+bit in a bitmap bank (in both banks when V0 and V1 are one block) or in the beat register, the scanner's
+word read, word register and next-word register, the unit waiting for a tag, the tag table and both
+staging slots. A unit that it reaches is never written to the destination and gets no
 map-update record.
 
 .. list-table:: Invalidation against a unit in flight
@@ -204,7 +207,7 @@ map-update record.
 
    * - Where the unit is at edge t + 1
      - Outcome
-   * - Valid bit still set in a bank, in the beat register or in the word register
+   * - Valid bit still set in a bank, in the beat register, in a word read or in a word register
      - The bit is cleared. No read is issued.
    * - Waiting for a tag, all tags in use
      - The waiting unit is discarded. No read is issued.
@@ -331,7 +334,8 @@ Decoder return (south)
 A unit is returned as 256 beats, beat 0 first. Other units' beats never come between them, but the
 decoder may pause between beats. The CRC is the usual CRC-32 (polynomial 0x04C11DB7, reflected, initial
 value and final XOR 0xFFFFFFFF) over the bytes in order, beat 0 byte 0 first. A beat whose ``beat`` field
-is not the expected one marks the unit failed.
+is not the expected one marks the unit failed. The one exception is the first beat due after a core reset,
+which Reset of one domain alone covers.
 
 At the first beat the engine looks up the tag. The unit is then handled by the first rule that applies:
 
@@ -531,12 +535,32 @@ APB3 (north, on ``pclk``)
      - Error, valid with ``pready``.
 
 Each access is passed to the core with a four-phase request and acknowledge, so an access phase takes
-several ``pclk`` cycles. ``pready`` stays low while the core is in reset, and the access waits. An access
-that is pending when the core leaves reset is completed with ``pslverr`` and is not executed, because it
-was issued before the reset and may be a fold start that the controller has not yet made safe. A
-misaligned address, an unmapped address, and a write to a read-only register end with ``pslverr`` and no
-effect. A read of a write-only register returns 0. After ``presetn`` alone, the first access waits until
-the core has seen the request line low.
+several ``pclk`` cycles. ``pready``, ``pslverr`` and ``prdata`` change only at rising edges of ``pclk`` and
+at ``presetn``. A misaligned address, an unmapped address, and a write to a read-only register end with
+``pslverr`` and no effect. A read of a write-only register returns 0. After ``presetn`` alone, the first
+access waits until the core has seen the request line low.
+
+An access that meets a core reset ends with ``pslverr`` and is not executed after the reset, because it was
+issued before the reset and may be a fold start that the controller has not yet made safe. The slave sees
+``rst_n`` through synchronizers on ``pclk``, so the rule is counted in rising edges of ``pclk``, and an
+access runs from the edge that begins its setup phase to the edge at which the master takes ``pready``:
+
+.. list-table:: APB access against a core reset
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - ``pready`` rises at one of the first three edges after ``rst_n`` falls
+     - Ends as without the reset, with the response of the core, which executed it before the reset. The
+       reset then clears what it wrote.
+   * - Any other access under way at an edge while ``rst_n`` is low, or whose setup phase begins at or
+       before the third edge after ``rst_n`` rises
+     - Ends with ``pslverr`` and ``prdata`` 0 once the core is out of reset, and is not executed.
+   * - Setup phase begins at the fourth edge after ``rst_n`` rises
+     - Either of the rows around it, depending on where ``rst_n`` rose against ``pclk``.
+   * - Setup phase begins at the fifth edge after ``rst_n`` rises or later
+     - Executed, once the core has armed again after the reset, which can hold it for a few cycles of
+       each clock.
 
 Registers
 ---------
@@ -684,9 +708,12 @@ Reset of one domain alone
    * - ``rst_n`` alone
      - Clears the whole core: heap count, victims, bitmap state, tag table, slots, open group, group map,
        registers and counters. Folding is stopped. Returns that come back afterwards on any tag are
-       accepted and dropped as UNKNOWN_TAG_UNITS, late bitmap beats as BITMAP_DROPPED. The pass-through
-       is not affected. Firmware writes FOLD_ENABLE only after the controller has flushed every read and
-       bitmap fetch that the engine sent before the reset.
+       accepted and dropped as UNKNOWN_TAG_UNITS, late bitmap beats as BITMAP_DROPPED. The decoder can be
+       part way through a unit when the reset comes, and a source holds its beat across it, so until the
+       first beat numbered 0 the engine accepts and drops each beat whose ``beat`` field is not 0, and
+       counts it nowhere. From that beat on units are framed as usual. An APB access that meets the reset
+       ends as the APB3 section gives. The pass-through is not affected. Firmware writes FOLD_ENABLE only
+       after the controller has flushed every read and bitmap fetch that the engine sent before the reset.
    * - ``presetn`` alone
      - Clears the APB slave and abandons an access in flight. Whether the core executes an access that was
        in flight is free. Core registers keep their values.

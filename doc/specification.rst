@@ -79,9 +79,12 @@ CONTROL.FOLD_ENABLE. A heap entry holds the valid count (15 bits), pool, age (4 
 The scanner keeps up to three victims. V0 is being scanned, V1 is loaded or loading in the other bank,
 and V2 has been popped and fetched and waits for a bank. It pops a victim whenever folding is enabled, V2
 is empty and V1 is empty or loaded, and sends that victim's bitmap fetch at once. Beats arrive at one every
-four cycles, because each 128-bit beat is written as four 32-bit words. The scan reads one word a cycle,
-takes the lowest set bit, and holds that unit in a waiting register until the issuer gives it a tag. When
-word 511 is done the victim ends, its bank is free, V1 becomes V0, and V2 starts loading.
+four cycles, because each 128-bit beat is written as four 32-bit words. The scan reads one word a cycle
+and drops words without set bits as they arrive. A word with set bits goes to the word register, or to the
+next-word register behind it while the word register is still handing out units, and reads pause while
+both are taken. The scanner takes the lowest set bit of the word register and holds that unit in a
+waiting register until the issuer gives it a tag. When word 511 is done the victim ends, its bank is free,
+V1 becomes V0, and V2 starts loading.
 
 The issuer gives each unit the lowest tag that can be offered (interface description, Read descriptors) and
 sends its descriptor. The tag is freed when the unit's first beat is accepted, and the unit's location and
@@ -117,9 +120,15 @@ synchronizer in its own domain. While a domain is in reset none of its ports acc
 The APB slave passes each access to the core with a request and an acknowledge, each through a two-flop
 synchronizer. The address and write data sit in holding registers without reset, and are stable whenever
 the core samples them, so they cross as qualified data. The ack synchronizer on the pclk side resets to 1,
-so after presetn alone the slave waits to see the acknowledge low before it raises a new request. A request
-that is already high when the core leaves reset was issued before the reset. It is answered with pslverr
-and is not executed, because it may be a fold start that the controller has not yet made safe.
+so after presetn alone the slave waits to see the acknowledge low before it raises a new request. The pclk
+side also reads the core reset, through the reset synchronizer that rst_n clears on pclk and a second
+two-flop synchronizer, so that it sees every core reset, however short. An access under way while it sees
+the core in reset is cut: it is never sent to the core again, and ends with pslverr. After each core
+reset the pclk side holds new requests back until the core has armed, and the core arms only once it has
+seen the line low and the pclk side's record of the reset, so a request that was raised around the reset
+is answered with pslverr and not executed. pready follows the response by two pclk edges, the time that
+core_up takes to show a core reset that began before the response was taken. The interface description
+(APB3) gives the rule at the ports.
 
 A core reset alone clears the tag table while the decoder may still hold reads. Afterwards every return
 finds its tag unallocated and is accepted, dropped and counted, and late bitmap beats find no fetch and are
@@ -305,8 +314,8 @@ floorplan description. The clk pin sits at the centre of the north edge. One tre
 the 13 used macro clock pins, balanced with the registers, because the heap loop and the staging reads start
 at a macro clock pin. The pclk tree serves only the APB slave. Clock gates (sky130_fd_sc_hd__sdlclkp) sit on
 every tag-table entry, on the data of both pass-through stages, and on the return, destination and bitmap
-data registers, and from C0 on every used memory port, the self-test read register and the heap's entry
-registers.
+data registers, and from C0 on every used memory port, the self-test read register, the heap's entry
+registers, the scanner's word and next-word registers and its read-modify-write words.
 
 Test
 ----

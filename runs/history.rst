@@ -267,3 +267,20 @@ the group map's corners (c0-15b to c0-15e), so repair keeps 2.60 and sign-off ti
 which the same layout meets (c0-15). The sign-off's mutant draw on the new RTL left the staging bank 0
 all-zeros bit stuck at 1 alive, and the port-1 self-test bench now kills it. A whole ``make signoff`` from a clean checkout (run rel-2.2) rebuilt C0 and release 1.2 with the same final
 layouts and figures, and CI passed on a fresh clone (run ci-2.2).
+
+Release 2.3
+-----------
+
+Release 2.3 mends five faults that simulation of release 2.2's RTL showed: the bitmap scan read a word
+every two cycles, which cost the latency tolerance up to 3 cycles a unit, an invalidation missed the
+second bitmap bank when both victims were one block, a core reset that cut a returning unit broke the
+return port's framing for good, every invalidation cleared STATUS.IDLE for a cycle, and a core reset could
+cut pready between pclk edges and have the same APB access executed twice. Each has a test in a new own
+bench, which fails on release 2.2's RTL. The mended RTL drew 75.70 mW on its first layout (c0-16d), over
+C0's 75.6 mW, until the scanner's new registers got clock gates, and the APB response held two more pclk
+edges moved the heap test's timing onto an insert in the cycle of a pop, which the bench's sibling-order
+model did not accept, so the insert now goes first. The new RTL left one to 17 gcell edges over in most of
+its layouts (c0-16a to c0-16q). Moving the group map onto a gcell line and spreading the south pins cleared
+the structural ones, and the last layout (c0-16), with repair at the memories' sign-off factor of 2.90,
+routed with none and met the whole sign-off but the die-area goal.
+

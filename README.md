@@ -6,7 +6,7 @@ count, reads each victim's valid 4 KB units through the LDPC decoder, checks the
 out as 16-unit wordline groups with one map-update record per unit. The buffer manager's 290-bit
 write-data bus crosses it from west to east in two register stages.
 
-![Routed C0 layout, run c0-15](runs/c0-15.png)
+![Routed C0 layout, run c0-16](runs/c0-16.png)
 
 C0 is the current revision, a full-layer revision made to recover power. It carries B0's two changes in
 its RTL ((a) the heap's sibling compare resolves equal valid counts toward the older block, and (b)
@@ -15,39 +15,41 @@ used memory port has its own clock gate, open only in the cycles that select the
 the self-test read register and the heap's entry registers are gated too. From release 2.1 the self-test
 also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected. From
 release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture sees a
-port enable that no longer opens its gate. Die,
-pins, macros, power grid and port budgets are release 1.2's. A0 and its metal-only respin B0, the layouts
-of release 1.2, are rebuilt by `make signoff` from commit `3264c55`, where B0's ECO scripts and patches
-stand (that commit's `eco/` and `flow/`).
+port enable that no longer opens its gate. Release 2.3 mends five faults of the scanner, the return
+assembler and the APB slave that simulation showed, and lays C0 out again. Die, macro rows, power grid and
+port budgets are release 1.2's; the group map stands 2.18 um further west and the south pins are spread
+wider. A0 and its metal-only respin B0, the layouts of release 1.2, are rebuilt by `make signoff` from
+commit `3264c55`. B0's ECO scripts and patches are kept in `eco/` (and their tool includes in `tools/`),
+outside the build and CI, and run at that commit.
 
 ## Targets and results
 
-C0 figures come from run c0-15 of the [runs table](runs/runs.rst), read from the whole sign-off
-(`runs/signoff.csv`, recorded on the build of commit `68a5853`) and the own checks unless another run is
+C0 figures come from run c0-16 of the [runs table](runs/runs.rst), read from the whole sign-off
+(`runs/signoff.csv`, recorded on the build of commit `28d0b08`) and the own checks unless another run is
 named. A0 and
 B0 figures come from run rel12-rebuild, which rebuilt release 1.2 from commit `3264c55` with that commit's
 own constraints and checks.
 
-| Target | Specification | C0 (c0-15) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
+| Target | Specification | C0 (c0-16) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: die-area goal | SIGNOFF OPEN, 29 passed (30 in a work-area checkout); open: die-area goal | SIGNOFF OPEN, 28 passed (29 in a work-area checkout); open: die-area goal |
-| Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 73.5 mW (17.4% below) | 88.9 mW | 88.9 mW |
-| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.663 ns (func, ss) | +0.546 ns | +0.547 ns |
-| Hold, every mode | met at every corner | +0.090 ns at ff | +0.121 ns | +0.121 ns |
-| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.720 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
+| Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 74.0 mW (16.8% below) | 88.9 mW | 88.9 mW |
+| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.372 ns (func, ss) | +0.546 ns | +0.547 ns |
+| Hold, every mode | met at every corner | +0.127 ns at ff | +0.121 ns | +0.121 ns |
+| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.576 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlist | 259.90 cycles | 259.90 cycles | 259.90 cycles |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Cells | about 14,000 with spares, at most 28,000 | 13,603 synthesized | 13,209 | 13,183 |
+| Cells | about 14,000 with spares, at most 28,000 | 14,035 synthesized | 13,209 | 13,183 |
 | Outline | 1.5:1 (1.48 to 1.52), die at most 3,540,000 um2 | 4,579,200 um2, aspect 1.492 (open) | the same | the same |
 | Routing | met1 to met5, no overflow before detailed routing | 0 edges over | ECO route, 151 nets | 0 |
-| Scan | eight chains within 5% | 572 x 1, 571 x 7 flops | A0's | 575/575/574 x 6 |
+| Scan | eight chains within 5% | 583 x 7, 582 x 1 flops | A0's | 575/575/574 x 6 |
 | Reset | no control output unknown after reset | four-state simulation passes | passes | passes |
-| Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.39%, farthest cell 148.2 um (open) | 79 cells of 21 groups used, 78 complete groups left | 99 groups, 3.45% (open in release 1.2) |
+| Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.31%, farthest cell 148.3 um (open) | 79 cells of 21 groups used, 78 complete groups left | 99 groups, 3.45% (open in release 1.2) |
 | Base layers | B0 changes metal only | n/a (full-layer revision) | XOR with A0 passes, 23 layers | n/a |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | the same | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Static IR drop | 3% per rail, memories at Liberty plus 3 mW | 15.2 mV (0.85%), VDD | 17.5 mV (0.97%) | 17.5 mV (0.97%) |
-| Current density | technology LEF's DC limits | worst via4 at 84.6% | passes | 84.4% |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | 100% lines, 99.8% branches | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Static IR drop | 3% per rail, memories at Liberty plus 3 mW | 15.3 mV (0.85%), VDD | 17.5 mV (0.97%) | 17.5 mV (0.97%) |
+| Current density | technology LEF's DC limits | worst via4 at 83.7% | passes | 84.4% |
 | DRC, LVS, antennas | clean | pass | pass | pass |
 | Equivalence | final netlist equal to the RTL | pass | pass | pass |
 
@@ -57,43 +59,50 @@ costs the silicon less would make it smaller. The power by group is in the integ
 
 ## Release
 
-This is release 2.2, a late change to C0 (run c0-15), with the hand-off views of `make views`. C0's whole
-sign-off ends in SIGNOFF OPEN with 28 checks passed and the die-area goal open, so C0 is not signed off.
-Timing in every mode and corner, the constraint check, the electrical limits, routing, DRC, LVS,
-equivalence, the bench, coverage, mutants, power and drop are closed, and so are the own checks of C0.
-A whole `make signoff` from a clean checkout of commit `14e8659` (run rel-2.2, 58.8 minutes) rebuilt
-the same final DEF and netlist of C0 and the figures above, passed every own check of C0, and rebuilt
-release 1.2 with the final DEFs and netlists of route-8 and b0-5. What changed from release 2.1:
+This is release 2.3, a change to C0's RTL laid out again (run c0-16), with the hand-off views of `make
+views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and the die-area goal open, so C0 is
+not signed off. Timing in every mode and corner, the constraint check, the electrical limits, routing, DRC,
+LVS, equivalence, the bench, coverage, mutants, power and drop are closed, and so are the own checks of C0.
+The clean-checkout `make signoff` of this release has not been run yet. What changed from release 2.2:
 
-* Each of the 13 memory port gates has an observation register on its enable, which scan insertion puts
-  in a chain. A port enable whose branch into the gate's OR is stuck at 0 drops the first edge of every
-  access in mission mode and passes the self-test, and before this release scan could not see it either.
-  `make gate-fault-classes` now forces that branch and counts what the register captures, `make
-  observation-check` finds the 13 registers in the final netlist's chains, fed from their gate's enable,
-  and `make gate-capture` shows a capture of the final netlist, loaded and unloaded through the chains,
-  that sees each gate's port enable pin held at 0 (design review, Memory gate enables by fault class and
-  rows E1 to E10).
-* The memories' late factor at sign-off is 2.90, from the memory derate check's bound of 2.80 on this
-  layout. Repair keeps 2.60, because the extra buffers of 2.90 left a gcell edge over at the group map's
-  south-west corner (runs c0-15b to c0-15e), and the layout meets every mode and corner at 2.90.
-* The port-1 self-test bench forces data bits stuck at both values on every bank and a port-1 address
-  fault, and catches 10 mutants, among them the sign-off's new survivor (the staging bank 0 all-zeros bit
-  stuck at 1) and a check that takes either solid word as good.
+* The bitmap scan reads one word a cycle. It waited for each word before reading the next, so one victim's
+  scan took 1,023 cycles and the latency tolerance ran at 261.5 to 263 cycles a unit. A word with set bits
+  now waits in the word register or in a next-word register behind it.
+* An invalidation of a unit reaches both bitmap banks when V0 and V1 are one block.
+* After a core reset the return port drops the rest of a unit that the reset cut, beat by beat, until the
+  first beat numbered 0, where before it counted the held beat as a unit's first and hung.
+* An invalidation of a block that the engine does not hold no longer clears STATUS.IDLE, which made a
+  self-test start on an idle engine be refused.
+* pready, pslverr and prdata change only at pclk edges. The APB slave sees every core reset through a
+  synchronizer on pclk, and an access that meets a core reset ends with pslverr and is not executed after
+  it (interface description, APB3, for the rule by pclk edges). The response now waits two pclk edges
+  before pready, which makes every access 40 ns longer.
+* A heap insert taken in a cycle in which a pop could start goes first; it used to be sunk from the root
+  under the pop, which the testbench's sibling-order model does not accept.
+* Each fault has a test in `make engine-cases`, which fails on the RTL of release 2.2 (`make
+  engine-cases-before`, 12 of 12 runs caught). `make engine-cases-negative` catches two APB mutants that
+  the sign-off's draw left alive.
+* Layout: the group map's west edge lies on a gcell line, the south pins are 0.69 um apart, and repair now
+  works to the memories' sign-off late factor of 2.90, with no gcell edge over before detailed routing.
 
 Items that stay open:
 
 * The die is 4,579,200 um2 against at most 3,540,000 um2, release 1.2's floorplan, kept so that C0's
   figures compare with A0's. No smaller outline of these macros routed (floorplan description). It is in
   `signoff/pending`.
-* The spare groups are 2.39% of instances against about 2%. They are the proven least cover of every row,
+* The spare groups are 2.31% of instances against about 2%. They are the proven least cover of every row,
   which on this floorplan needs at least 66 groups. It is in `signoff/pending`.
 * `make signoff` fails, because release 1.2's own spare check fails on A0's 3.45%, which release 1.2
   listed as open. C0's sign-off and own checks pass apart from the die-area goal.
 
 Weaknesses found on the way and not closed:
 
-* Repair works to a lighter memory late factor (2.60) than sign-off (2.90). The layout meets sign-off, but
-  a rebuild whose repair leaves less margin on the memory paths could miss it there.
+* The routing margin is thin. With the RTL of this release, 15 of the 17 layouts tried left one to 17
+  gcell edges a track over before detailed routing, at places that moved from run to run (runs c0-16a to
+  c0-16q), and the mouth beside the group map carries 884 nets against the floorplan check's limit of 912.
+  A change of the RTL may need another layout trial.
+* The sign-off's draw left tag 25's location bit 10 inverted in the invalidation compare alive. No bench
+  invalidates a unit on every tag while it is in flight.
 * No ATPG was run. The capture test shows one state a gate, and only stuck-at-0 on the port enable pins of
   the gates' ORs. A slow transition on that branch escapes every test, since capture runs at the shift
   clock and the self-test holds the gates open. The gate pin beyond the observation register held at 1
@@ -103,6 +112,8 @@ Weaknesses found on the way and not closed:
 * The locked bench never reads a unit location with bits 19 to 23 or 25 set. `make issuer-lookup-bench`
   covers the tag lookup and the copied-unit record for every bit, but not failed records or the
   invalidation compares.
+* No own bench checks the heap's order when an insert meets a pop. The locked bench's heap test found the
+  old behaviour in its two-state run only; the four-state run of the same test passed.
 * No formal proof shows C0 equal to B0; the bench, the memory clock benches and the equivalence of each
   netlist with its own RTL stand for it.
 
@@ -115,9 +126,10 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
-synthesis, the flow through the clock tree, the equivalence check of the placed netlist, the early
-sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each run. On a
-fresh clone of commit `14e8659` with an empty HOME it took 14.8 minutes (7 passed, 0 failed, run ci-2.2).
+the engine cases, synthesis, the flow through the clock tree, the equivalence check of the placed netlist,
+the early sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each
+run. CI has not yet been run on this release; on a fresh clone of release 2.2 (commit `14e8659`) it
+took 14.8 minutes (run ci-2.2), before the engine cases joined it.
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
@@ -138,13 +150,13 @@ The project needs these installed tools:
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of C0, one module per file |
-| `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks, the gate fault classes, the port-1 self-test and the issuer's tag lookup |
+| `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks, the gate fault classes, the port-1 self-test, the issuer's tag lookup and the engine cases |
 | `constraints/` | SDC by mode, and the flow's set |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare and repair scripts |
 | `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, gate enable observation and scan capture, views, power-grid current density, memory derates, power breakdown, the mutant proof |
 | `tests/cases/` | generators of the bad inputs that the own checks are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
-| `eco/` | B0's bench patch (locked), which C0's bench applies |
+| `eco/` | B0's bench patch (locked), which C0's bench applies, and B0's ECO scripts and patches of release 1.2, outside the build, which run at commit `3264c55` |
 | `runs/` | run table, run records, release history, layout pictures and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names a particular tool |
