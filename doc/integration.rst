@@ -217,7 +217,7 @@ The memories have a typical view only, so every model is an estimate on the path
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
 does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
 delays must fall from the slow model to the typical one and from there to the fast one (on C0, the
-smallest are 3.739, 2.020 and 1.342 ns, run c0-15). The memories' own arcs are derated by 2.90 late and
+smallest are 5.038, 2.711 and 1.777 ns, run c0-16). The memories' own arcs are derated by 2.90 late and
 0.38 early, the corner ratios of the cells beside them with some margin (``make memory-derate``). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the
