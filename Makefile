@@ -412,7 +412,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift observation-check gate-capture gate-capture-negative reset-sim em-check memory-clock-benches issuer-lookup-bench \
   port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate engine-cases \
-  engine-cases-before engine-cases-negative
+  engine-cases-before engine-cases-negative issuer-invalidation-bench issuer-invalidation-bench-negative
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \

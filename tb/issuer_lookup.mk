@@ -4,23 +4,23 @@ ISSUER_LOOKUP := $(BUILD)/issuer_lookup
 ISSUER_LOOKUP_TOP := issuer_lookup_tb
 ISSUER_LOOKUP_BENCH := tb/issuer_lookup_tb.sv
 
-.PHONY: issuer-lookup-bench issuer-lookup-bench-negative
+.PHONY: issuer-lookup-bench issuer-lookup-bench-negative issuer-invalidation-bench issuer-invalidation-bench-negative
 
 # Runs
-# $(call issuer_lookup_runs,RTL FILES,FOLDER) runs the bench in four states and in two states and
-# lists each run in FOLDER/runs as: simulator, exit status, log. A two-state build that fails is
+# $(call issuer_lookup_runs,RTL FILES,FOLDER[,PLUSARGS]) runs the bench in four states and in two states
+# and lists each run in FOLDER/runs as: simulator, exit status, log. A two-state build that fails is
 # listed with the status "build".
 define issuer_lookup_runs
 rm -rf $(2) && mkdir -p $(2)/two_state && : > $(2)/runs; \
 log=$(2)/four_state.log; \
 /usr/bin/time -f '%e s' -o $(2)/four_state.time $(call OWN_BENCH_SIM,$(ISSUER_LOOKUP_TOP)) $(1) \
-  $(ISSUER_LOOKUP_BENCH) > $$log 2>&1 && status=0 || status=$$?; \
+  $(ISSUER_LOOKUP_BENCH) $(3) > $$log 2>&1 && status=0 || status=$$?; \
 echo "four-state $$status $$log" >> $(2)/runs; \
 if /usr/bin/time -f '%e s' -o $(2)/two_state/build.time \
     $(call OWN_BENCH_VERILATE,$(ISSUER_LOOKUP_TOP),$(2)/two_state/build) $(1) $(ISSUER_LOOKUP_BENCH) \
     > $(2)/two_state/build.log 2>&1; then \
   log=$(2)/two_state/run.log; \
-  /usr/bin/time -f '%e s' -o $(2)/two_state/run.time $(2)/two_state/build/V$(ISSUER_LOOKUP_TOP) > $$log 2>&1 \
+  /usr/bin/time -f '%e s' -o $(2)/two_state/run.time $(2)/two_state/build/V$(ISSUER_LOOKUP_TOP) $(3) > $$log 2>&1 \
     && status=0 || status=$$?; \
   echo "two-state $$status $$log" >> $(2)/runs; \
 else \
@@ -79,4 +79,36 @@ issuer-lookup-bench-negative: issuer-lookup-bench
 	done < $(ISSUER_LOOKUP)/mutant/verdicts; \
 	runs=$$(wc -l < $(ISSUER_LOOKUP)/mutant/verdicts); \
 	echo "issuer lookup mutant: $$runs runs, $$missed missed"; \
+	test "$$runs" -eq 2 && test "$$missed" -eq 0
+
+# Invalidations of units on their tags
+# The same bench with +invalidate invalidates every unit while it waits on its tag.
+issuer-invalidation-bench:
+	@$(call issuer_lookup_runs,$(RTL),$(ISSUER_LOOKUP)/invalidation,+invalidate)
+	@$(call issuer_lookup_verdicts,$(ISSUER_LOOKUP)/invalidation/runs) | tee $(ISSUER_LOOKUP)/invalidation/verdicts
+	@test "$$(grep -c '^PASS ' $(ISSUER_LOOKUP)/invalidation/verdicts)" -eq 2
+
+# The sign-off's mutation check on c0-16 left bit 10 of tag 25's stored location inverted in the
+# invalidation compare. The copy inverts that bit in entry 25's compare alone.
+issuer_invalidation_mutant_edit := s/^\( *\)assign inv_match\[entry\] = inv_valid \& in_use\[entry\] \& (location == inv_location);/\1assign inv_match[entry] = inv_valid \& in_use[entry] \& ((entry == 25 ? location ^ 27'h400 : location) == inv_location);/
+
+issuer-invalidation-bench-negative: issuer-invalidation-bench
+	@rm -rf $(ISSUER_LOOKUP)/invalidation_mutant && mkdir -p $(ISSUER_LOOKUP)/invalidation_mutant/rtl
+	@cp $(RTL) $(ISSUER_LOOKUP)/invalidation_mutant/rtl/
+	@sed -i -e "$(issuer_invalidation_mutant_edit)" $(ISSUER_LOOKUP)/invalidation_mutant/rtl/fold_read_issuer.v
+	@if cmp -s rtl/fold_read_issuer.v $(ISSUER_LOOKUP)/invalidation_mutant/rtl/fold_read_issuer.v; then \
+	  echo "mutant: the edit does not change fold_read_issuer.v"; exit 1; \
+	fi
+	@$(call issuer_lookup_runs,$(addprefix $(ISSUER_LOOKUP)/invalidation_mutant/rtl/,$(notdir $(RTL))),$(ISSUER_LOOKUP)/invalidation_mutant/runs,+invalidate)
+	@$(call issuer_lookup_verdicts,$(ISSUER_LOOKUP)/invalidation_mutant/runs/runs) > $(ISSUER_LOOKUP)/invalidation_mutant/verdicts
+	@missed=0; \
+	while read -r verdict simulator detail; do \
+	  if [ "$$verdict" = FAIL ] && [[ "$$detail" != "did not run"* ]]; then \
+	    echo "caught by $$simulator $$detail"; \
+	  else \
+	    echo "MISSED by $$simulator $$verdict $$detail"; missed=$$((missed + 1)); \
+	  fi; \
+	done < $(ISSUER_LOOKUP)/invalidation_mutant/verdicts; \
+	runs=$$(wc -l < $(ISSUER_LOOKUP)/invalidation_mutant/verdicts); \
+	echo "issuer invalidation mutant: $$runs runs, $$missed missed"; \
 	test "$$runs" -eq 2 && test "$$missed" -eq 0

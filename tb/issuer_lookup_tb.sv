@@ -17,6 +17,7 @@ module issuer_lookup_tb;
   localparam bit [11:0] REG_CONTROL        = 12'h004;
   localparam bit [11:0] REG_STATUS         = 12'h008;
   localparam bit [11:0] REG_COPIED_UNITS   = 12'h014;
+  localparam bit [11:0] REG_STALE_UNITS    = 12'h018;
   localparam bit [11:0] REG_GROUP_MAP_PUSH = 12'h028;
 
   // Clocks
@@ -44,7 +45,9 @@ module issuer_lookup_tb;
   reg  [127:0] bmp_data = 128'd0;
   reg  [6:0]   bmp_beat = 7'd0;
   reg  [12:0]  bmp_block = 13'd0;
+  reg          bmp_inv_valid = 1'b0;
   wire         bmp_inv_ready;
+  reg  [31:0]  bmp_inv_data = 32'd0;
   wire         rdesc_valid;
   wire [47:0]  rdesc_data;
   reg          ret_valid = 1'b0;
@@ -87,9 +90,9 @@ module issuer_lookup_tb;
     .bmp_data      (bmp_data),
     .bmp_beat      (bmp_beat),
     .bmp_block     (bmp_block),
-    .bmp_inv_valid (1'b0),
+    .bmp_inv_valid (bmp_inv_valid),
     .bmp_inv_ready (bmp_inv_ready),
-    .bmp_inv_data  (32'd0),
+    .bmp_inv_data  (bmp_inv_data),
     .rdesc_valid   (rdesc_valid),
     .rdesc_ready   (1'b1),
     .rdesc_data    (rdesc_data),
@@ -206,6 +209,44 @@ module issuer_lookup_tb;
     unit_crc = crc ^ 32'hFFFFFFFF;
   endfunction
 
+  // Invalidations
+  // With +invalidate every unit is invalidated as soon as its read descriptor is taken, while it waits
+  // on its tag. The three victims give tag t's stored location both values of every bit, so each tag's
+  // compare meets an exact invalidation at both values. Every unit must come back stale, with no
+  // record.
+  localparam integer INVALIDATED_VICTIMS = 3;
+  bit        invalidate_mode;
+  bit [26:0] invalidation_queue [$];
+  bit        invalidated [bit [26:0]];
+  bit        invalidated_value [OUTSTANDING][LOCATION_BITS][2];
+  integer    invalidations = 0;
+  integer    stale_returns = 0;
+
+  initial begin
+    invalidate_mode = $test$plusargs("invalidate");
+    for (int tag = 0; tag < OUTSTANDING; tag++)
+      for (int position = 0; position < LOCATION_BITS; position++) begin
+        invalidated_value[tag][position][0] = 1'b0;
+        invalidated_value[tag][position][1] = 1'b0;
+      end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #1;
+      if (invalidation_queue.size() == 0)
+        continue;
+      bmp_inv_valid = 1'b1;
+      bmp_inv_data = {5'd0, invalidation_queue.pop_front()};
+      do @(negedge clk); while (bmp_inv_ready !== 1'b1);
+      @(posedge clk);
+      #1;
+      bmp_inv_valid = 1'b0;
+      invalidations++;
+    end
+  end
+
   // Read descriptors
   // rdesc_ready is tied high, so every descriptor seen before a rising edge is taken at it.
   bit [12:0] fetch_queue [$];
@@ -242,6 +283,12 @@ module issuer_lookup_tb;
         tag_in_use[tag] = 1'b1;
         tag_location[tag] = location;
         read_queue.push_back({tag, location});
+        if (invalidate_mode && victim_index(location[26:14]) < INVALIDATED_VICTIMS) begin
+          invalidation_queue.push_back(location);
+          invalidated[location] = 1'b1;
+          for (int position = 0; position < LOCATION_BITS; position++)
+            invalidated_value[tag][position][location[position]] = 1'b1;
+        end
         reads++;
         tags_out++;
         if (tags_out > most_tags_out)
@@ -319,7 +366,10 @@ module issuer_lookup_tb;
       ret_valid = 1'b0;
       item.tag = read[32:27];
       item.location = read[26:0];
-      returned.push_back(item);
+      if (invalidated.exists(read[26:0]))
+        stale_returns++;
+      else
+        returned.push_back(item);
     end
   end
 
@@ -419,25 +469,29 @@ module issuer_lookup_tb;
     for (int tag = 0; tag < OUTSTANDING; tag++)
       for (int position = 0; position < LOCATION_BITS; position++)
         for (int value = 0; value < 2; value++)
-          if (!seen_value[tag][position][value]) begin
+          if (invalidate_mode ? !invalidated_value[tag][position][value] : !seen_value[tag][position][value]) begin
             missing++;
             if (missing <= 4)
-              fail($sformatf("no record checked tag %0d with location bit %0d at %0d", tag, position, value));
+              fail($sformatf("no %s checked tag %0d with location bit %0d at %0d",
+                             invalidate_mode ? "invalidation" : "record", tag, position, value));
           end
     unread = 0;
     foreach (planned[location])
       if (!planned[location])
         unread++;
-    if (!seen_value[5][20][1])
+    if (!invalidate_mode && !seen_value[5][20][1])
       fail("tag 5 never returned a location with bit 20 set");
+    if (invalidate_mode && (invalidations != expected_stale || stale_returns != expected_stale))
+      fail($sformatf("%0d invalidations taken and %0d invalidated units returned, %0d expected", invalidations,
+                     stale_returns, expected_stale));
     if (most_tags_out < 6)
       fail($sformatf("at most %0d reads were outstanding", most_tags_out));
-    if (reads != TOTAL_UNITS || unread != 0 || records != TOTAL_UNITS || returned.size() != 0 ||
-        copied_units != TOTAL_UNITS || copied_units + pad_units != 16 * WORDLINES)
+    if (reads != TOTAL_UNITS || unread != 0 || records != expected_records || returned.size() != 0 ||
+        copied_units != expected_records || copied_units + pad_units != 16 * ((expected_records + 15) / 16))
       fail($sformatf("%0d reads, %0d units never read, %0d records, %0d returns without a record, %0d units copied, %0d padded",
                      reads, unread, records, returned.size(), copied_units, pad_units));
-    $display("ISSUER LOOKUP %0d bitmap fetches, %0d reads, %0d records, up to %0d tags out, %0d of %0d tag, bit and value cases checked",
-             fetches, reads, records, most_tags_out, 2 * OUTSTANDING * LOCATION_BITS - missing,
+    $display("ISSUER LOOKUP %0d bitmap fetches, %0d reads, %0d records, %0d invalidated, up to %0d tags out, %0d of %0d tag, bit and value cases checked",
+             fetches, reads, records, stale_returns, most_tags_out, 2 * OUTSTANDING * LOCATION_BITS - missing,
              2 * OUTSTANDING * LOCATION_BITS);
     if (errors != 0) begin
       $display("ISSUER LOOKUP FAIL: %0d errors in %0d cycles", errors, cycle);
@@ -454,10 +508,16 @@ module issuer_lookup_tb;
   end
 
   // Run
+  integer expected_stale;
+  integer expected_records;
+
   initial begin
     bit [31:0] status;
     bit [31:0] copied;
+    bit [31:0] stale;
     integer polls;
+    expected_stale = $test$plusargs("invalidate") ? INVALIDATED_VICTIMS * VICTIM_UNITS : 0;
+    expected_records = TOTAL_UNITS - expected_stale;
     rst_n = 1'b0;
     presetn = 1'b0;
     if (crc_bytes(32'hFFFFFFFF, 128'h393837363534333231, 9) != ~32'hCBF43926)
@@ -473,7 +533,7 @@ module issuer_lookup_tb;
     insert_candidates();
     apb_write(REG_CONTROL, 32'd1);
 
-    while (records < TOTAL_UNITS && cycle < CYCLE_LIMIT - 5000)
+    while ((records < expected_records || stale_returns < expected_stale) && cycle < CYCLE_LIMIT - 5000)
       @(posedge clk);
     apb_write(REG_CONTROL, 32'd0);
 
@@ -486,8 +546,11 @@ module issuer_lookup_tb;
     if (status[0] !== 1'b1 || status[4] !== 1'b0)
       fail($sformatf("engine not idle after the traffic, STATUS %h", status));
     apb_read(REG_COPIED_UNITS, copied);
-    if (copied !== TOTAL_UNITS)
-      fail($sformatf("COPIED_UNITS reads %0d", copied));
+    if (copied !== expected_records)
+      fail($sformatf("COPIED_UNITS reads %0d, %0d expected", copied, expected_records));
+    apb_read(REG_STALE_UNITS, stale);
+    if (stale !== expected_stale)
+      fail($sformatf("STALE_UNITS reads %0d, %0d expected", stale, expected_stale));
     finish_run();
   end
 

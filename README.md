@@ -101,8 +101,6 @@ Weaknesses found on the way and not closed:
   gcell edges a track over before detailed routing, at places that moved from run to run (runs c0-16a to
   c0-16q), and the mouth beside the group map carries 884 nets against the floorplan check's limit of 912.
   A change of the RTL may need another layout trial.
-* The sign-off's draw left tag 25's location bit 10 inverted in the invalidation compare alive. No bench
-  invalidates a unit on every tag while it is in flight.
 * No ATPG was run. The capture test shows one state a gate, and only stuck-at-0 on the port enable pins of
   the gates' ORs. A slow transition on that branch escapes every test, since capture runs at the shift
   clock and the self-test holds the gates open. The gate pin beyond the observation register held at 1
@@ -110,8 +108,9 @@ Weaknesses found on the way and not closed:
 * Port 1 is tested only while port 0 reads the same word, never while port 0 writes another word, which is
   the mission's pattern, and the unused read ports of the heap, bitmap and group-map banks are not tested.
 * The locked bench never reads a unit location with bits 19 to 23 or 25 set. `make issuer-lookup-bench`
-  covers the tag lookup and the copied-unit record for every bit, but not failed records or the
-  invalidation compares.
+  covers the tag lookup and the copied-unit record for every bit, and `make issuer-invalidation-bench`
+  the tag table's invalidation compare for every tag and bit at both values, but no bench covers failed
+  records on every bit.
 * No own bench checks the heap's order when an insert meets a pop. The locked bench's heap test found the
   old behaviour in its two-state run only; the four-state run of the same test passed.
 * No formal proof shows C0 equal to B0; the bench, the memory clock benches and the equivalence of each
