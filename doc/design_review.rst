@@ -715,3 +715,41 @@ Rows E1 to E10 are its cases.
      - They serve the scan test that the requirements ask for, as the scan flops do. The specification
        gives the reason (C0).
      - Specification
+
+Release 2.3
+-----------
+
+Release 2.3 mends the scanner, the return assembler, the APB slave and the heap. While its layout was
+signed off, a fresh reviewer got the requirements whole, with their Style and Tools paragraphs and the
+project's rules, and the change, and tried to break it. It ran a randomized bench of the scanner alone (96
+runs over bitmap density, issuer stalls, invalidation and beat rates and repeated victims, with banks whose
+read data is valid only in the cycle after a read, seen to fail on three scanner mutants), a bench of the
+heap alone against a reference set (8 seeds), and a bench of the APB slave with its synchronizers in which
+core resets of 1.5 ns and of 150 ns were swept in 0.5 ns steps across a write. The return assembler was
+read, not simulated. Rows F1 and F2 are its cases. Nothing failed in the scanner, the heap or the return
+assembler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - F1
+     - The interface table of APB accesses against a core reset let an access end as without the reset
+       when its pready rises at the third edge after the fall of ``rst_n``. At that edge 39 of 40 phases
+       of the fall end with pslverr, because core_up has shown the reset by then.
+     - medium
+     - The table gives the first two edges, and the third as either.
+     - Interface description, APB3; ``make engine-cases`` (the APB test fails an access that ends without
+       pslverr after pready at the fourth edge or later)
+   * - F2
+     - The same table said that an access ending with pslverr is not executed and ends once the core is
+       out of reset. An access whose acknowledge was on its way when ``rst_n`` fell was executed before
+       the reset, and its pready with pslverr can rise while ``rst_n`` is still low.
+     - low
+     - The row says both. The reset clears what such an access wrote.
+     - Interface description, APB3; ``make engine-cases`` (CONTROL reads 0 after every swept reset)
+

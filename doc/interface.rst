@@ -550,12 +550,16 @@ access runs from the edge that begins its setup phase to the edge at which the m
 
    * - Access
      - Outcome
-   * - ``pready`` rises at one of the first three edges after ``rst_n`` falls
+   * - ``pready`` rises at the first or second edge after ``rst_n`` falls
      - Ends as without the reset, with the response of the core, which executed it before the reset. The
        reset then clears what it wrote.
+   * - ``pready`` rises at the third edge after ``rst_n`` falls
+     - Either the row above or the row below, depending on where ``rst_n`` fell against ``pclk``.
    * - Any other access under way at an edge while ``rst_n`` is low, or whose setup phase begins at or
        before the third edge after ``rst_n`` rises
-     - Ends with ``pslverr`` and ``prdata`` 0 once the core is out of reset, and is not executed.
+     - Ends with ``pslverr`` and ``prdata`` 0 and is not executed after the reset. The core can have
+       executed it before the reset, which then clears what it wrote, and the access can end while
+       ``rst_n`` is still low.
    * - Setup phase begins at the fourth edge after ``rst_n`` rises
      - Either of the rows around it, depending on where ``rst_n`` rose against ``pclk``.
    * - Setup phase begins at the fifth edge after ``rst_n`` rises or later

@@ -1372,7 +1372,7 @@ module engine_cases_tb;
     real       end_offset;
     real       t0;
     real       fall;
-    real       third_edge;
+    real       fourth_edge;
     int        error_runs;
     int        done_runs;
     int        late_done;
@@ -1421,12 +1421,12 @@ module engine_cases_tb;
           if (t0 + end_offset > t0 + fall)
             edge_index = 1 + $rtoi((t0 + end_offset - next_pclk_rise(t0 + fall)) / PCLK_PERIOD + 0.5);
           done_by_edge[edge_index < 4 ? edge_index : 4]++;
-          // pready may rise at the first or second pclk edge after the fall, so the master takes it
-          // by the third.
-          third_edge = next_pclk_rise(next_pclk_rise(next_pclk_rise(t0 + fall))) - t0;
-          if (end_offset > third_edge + 0.5) begin
+          // pready may rise at one of the first three pclk edges after the fall, the third only for
+          // some phases of the fall, so the master takes it by the fourth.
+          fourth_edge = next_pclk_rise(next_pclk_rise(next_pclk_rise(next_pclk_rise(t0 + fall)))) - t0;
+          if (end_offset > fourth_edge + 0.5) begin
             late_done++;
-            fail($sformatf("write ended without pslverr %0.1f ns after psel, past the third pclk edge after rst_n fell at %0.1f ns (%0d cycles)",
+            fail($sformatf("write ended without pslverr %0.1f ns after psel, past the fourth pclk edge after rst_n fell at %0.1f ns (%0d cycles)",
                            end_offset, fall, length));
           end
         end
@@ -1435,7 +1435,7 @@ module engine_cases_tb;
     edge_counts = $sformatf("before the fall %0d, at edge 1: %0d, 2: %0d, 3: %0d, later: %0d", done_by_edge[0],
                             done_by_edge[1], done_by_edge[2], done_by_edge[3], done_by_edge[4]);
     figure("reset_sweep_done_by_edge", edge_counts);
-    figure("reset_sweep", $sformatf("%0d runs, %0d ended with pslverr, %0d without, %0d without past the third edge, %0d executed after the reset, %0d edge faults",
+    figure("reset_sweep", $sformatf("%0d runs, %0d ended with pslverr, %0d without, %0d without past the fourth edge, %0d executed after the reset, %0d edge faults",
                                     error_runs + done_runs, error_runs, done_runs, late_done, executed_late,
                                     apb_edge_faults));
 
