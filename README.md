@@ -17,7 +17,7 @@ also reads port 1 of the staging banks, and the core reset keeps every memory po
 release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture sees a
 port enable that no longer opens its gate. Release 2.3 mends five faults of the scanner, the return
 assembler and the APB slave that simulation showed, and lays C0 out again. Die, macro rows, power grid and
-port budgets are release 1.2's; the group map stands 2.18 um further west and the south pins are spread
+port budgets are release 1.2's. The group map stands 2.18 um further west, and the south pins are spread
 wider. A0 and its metal-only respin B0, the layouts of release 1.2, are rebuilt by `make signoff` from
 commit `3264c55`. B0's ECO scripts and patches are kept in `eco/` (and their tool includes in `tools/`),
 outside the build and CI, and run at that commit.
