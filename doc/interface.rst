@@ -149,7 +149,8 @@ answers with 128 beats of 128 bits, in order of ``bmp_beat``.
    * - ``bmp_ready``
      - out
      - 1
-     - The engine's beat register is empty.
+     - The engine can take a beat: its beat register is empty, or writes its last word into a bank in
+       this cycle.
    * - ``bmp_data[127:0]``
      - in
      - 128
