@@ -283,4 +283,8 @@ model did not accept, so the insert now goes first. The new RTL left one to 17 g
 its layouts (c0-16a to c0-16q). Moving the group map onto a gcell line and spreading the south pins cleared
 the structural ones, and the last layout (c0-16), with repair at the memories' sign-off factor of 2.90,
 routed with none and met the whole sign-off but the die-area goal.
+A whole ``make signoff`` from a clean checkout (run rel-2.3) rebuilt C0 and release 1.2 with the same final
+layout of C0 and the recorded figures of all three, and CI passed on a fresh clone (run ci-2.3). A fresh
+review of the change while it was signed off found two faults in the interface's table of APB accesses
+against a core reset (design review, rows F1 and F2), which was corrected.
 
