@@ -129,8 +129,8 @@ The test command, which `.ci/run` calls, is
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
 the engine cases, synthesis, the flow through the clock tree, the equivalence check of the placed netlist,
 the early sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each
-run. On a fresh clone of commit `bafbca0` with an empty HOME it took 15.0 minutes (8 passed, 0 failed, run
-ci-2.3).
+run. On a fresh clone of commit `286bf55` with an empty HOME it took 13.5 minutes (8 passed, 0 failed, run
+ci-2.3b).
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
