@@ -4,7 +4,8 @@
 // the unit's old location with its unknown, stale and failed marks. After the 256th beat the slot is full
 // and waits for the destination, which takes the two slots in turn and releases them when it is done.
 // After a core reset the decoder can still be part way through a unit, so beats numbered other than 0
-// are accepted and dropped where a unit's first beat is due, until the first beat numbered 0.
+// are accepted and dropped where a unit's first beat is due, until the first beat numbered 0 or the
+// first read descriptor taken after the reset, whichever comes first. From then on units are framed.
 `default_nettype none
 
 module fold_return_assembler (
@@ -12,6 +13,7 @@ module fold_return_assembler (
   input  wire         rst_n,
   input  wire         test_enable,
   input  wire         hold,
+  input  wire         read_taken,
   input  wire         ret_valid,
   output reg          ret_ready,
   input  wire [127:0] ret_data,
@@ -59,13 +61,20 @@ module fold_return_assembler (
     if (!rst_n) begin
       fill_slot <= 1'b0;
       fill_beat <= 8'd0;
-      framed <= 1'b0;
     end else if (taken) begin
       fill_beat <= fill_beat + 8'd1;
-      framed <= 1'b1;
       if (final_beat)
         fill_slot <= !fill_slot;
     end
+  end
+
+  // A unit cut by the reset can only come back before the engine's first read after it, because the
+  // controller flushes the engine's reads before firmware starts a fold.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      framed <= 1'b0;
+    else if (taken || read_taken)
+      framed <= 1'b1;
   end
 
   // tag lookup
