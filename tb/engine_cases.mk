@@ -4,24 +4,33 @@ ENGINE_CASES := $(BUILD)/engine_cases
 ENGINE_CASES_TOP := engine_cases_tb
 ENGINE_CASES_BENCH := tb/engine_cases_tb.sv
 ENGINE_CASES_BEFORE := 2fde341
+ENGINE_CASES_FRAMING_BEFORE := d18f997
 
-.PHONY: engine-cases engine-cases-before
+.PHONY: engine-cases engine-cases-before engine-cases-before-framing
 
 # Runs as test:OUTSTANDING
-# The scan rate at the latency tolerance is checked at both ends of the accepted range.
+# The scan rate at the latency tolerance and the first unit's framing, which depends on the tag table,
+# are checked at both ends of the accepted range.
 ENGINE_CASES_PLAN := scan_rate:40 double_victim:40 return_framing:40 idle_invalidation:40 apb_core_reset:40 \
-  scan_rate:24
-ENGINE_CASES_SIZES := $(sort $(foreach run,$(ENGINE_CASES_PLAN),$(lastword $(subst :, ,$(run)))))
-ENGINE_CASES_RUN_COUNT := $(words $(ENGINE_CASES_PLAN) $(ENGINE_CASES_PLAN))
+  scan_rate:24 first_unit_framing:40 first_unit_framing:24
+
+# The RTL of release 2.2 frames no return after a core reset, so the first unit's framing passes on it
+# and is judged on the RTL of its own fault instead.
+ENGINE_CASES_BEFORE_PLAN := $(filter-out first_unit_framing:%,$(ENGINE_CASES_PLAN))
+ENGINE_CASES_FRAMING_PLAN := $(filter first_unit_framing:%,$(ENGINE_CASES_PLAN))
+
+# Sizes and run count of a plan, both simulators included
+engine_cases_sizes = $(sort $(foreach run,$(1),$(lastword $(subst :, ,$(run)))))
+engine_cases_run_count = $(words $(1) $(1))
 
 # The memory models print every access, which would fill the logs.
 ENGINE_CASES_QUIET := grep -v -E '^ +[0-9]+ (Reading|Writing) '
 
 # Four-state runs
-# $(call engine_cases_four_state,RTL FILES,FOLDER) runs the plan one test after another and lists each
-# run in FOLDER/four_state.runs as: simulator, test, OUTSTANDING, exit status, log.
+# $(call engine_cases_four_state,RTL FILES,FOLDER,PLAN) runs the plan one test after another and lists
+# each run in FOLDER/four_state.runs as: simulator, test, OUTSTANDING, exit status, log.
 define engine_cases_four_state
-for run in $(ENGINE_CASES_PLAN); do \
+for run in $(3); do \
   test=$${run%:*}; \
   outstanding=$${run#*:}; \
   log=$(2)/four_state/$$test-$$outstanding.log; \
@@ -36,7 +45,7 @@ endef
 # One build for each OUTSTANDING, because the parameter is fixed when the model is built. A build
 # that fails lists its tests with the status "build".
 define engine_cases_two_state
-for outstanding in $(ENGINE_CASES_SIZES); do \
+for outstanding in $(call engine_cases_sizes,$(3)); do \
   build=$(2)/two_state/build_$$outstanding; \
   if /usr/bin/time -f '%e s' -o $$build.time \
       $(call OWN_BENCH_VERILATE,$(ENGINE_CASES_TOP),$$build) -DENGINE_CASES_OUTSTANDING=$$outstanding \
@@ -45,7 +54,7 @@ for outstanding in $(ENGINE_CASES_SIZES); do \
   else \
     built=0; \
   fi; \
-  for run in $(ENGINE_CASES_PLAN); do \
+  for run in $(3); do \
     [ "$${run#*:}" = "$$outstanding" ] || continue; \
     test=$${run%:*}; \
     if [ $$built = 0 ]; then \
@@ -65,8 +74,8 @@ define engine_cases_runs
 rm -rf $(2) && mkdir -p $(2)/four_state $(2)/two_state; \
 : > $(2)/four_state.runs; \
 : > $(2)/two_state.runs; \
-( $(call engine_cases_four_state,$(1),$(2)) ) & \
-( $(call engine_cases_two_state,$(1),$(2)) ); \
+( $(call engine_cases_four_state,$(1),$(2),$(3)) ) & \
+( $(call engine_cases_two_state,$(1),$(2),$(3)) ); \
 wait; \
 cat $(2)/four_state.runs $(2)/two_state.runs > $(2)/runs
 endef
@@ -88,6 +97,25 @@ while read -r simulator test outstanding status log; do \
 done < $(1)
 endef
 
+# Runs on an older RTL
+# $(call engine_cases_caught,VERDICTS,LABEL,PLAN) passes only when every run fails with an error of the
+# bench's own, not by stopping short, so each test is seen to catch the fault that it was written for.
+define engine_cases_caught
+missed=0; \
+while read -r verdict simulator test outstanding detail; do \
+  outstanding=$${outstanding%:}; \
+  if [ "$$verdict" = FAIL ] && [[ "$$detail" != *"did not run to its end"* ]]; then \
+    echo "caught by $$simulator $$test at OUTSTANDING $$outstanding: $$detail"; \
+  else \
+    echo "MISSED by $$simulator $$test at OUTSTANDING $$outstanding: $$verdict $$detail"; \
+    missed=$$((missed + 1)); \
+  fi; \
+done < $(1); \
+runs=$$(wc -l < $(1)); \
+echo "$(2): $$runs runs, $$missed missed"; \
+test "$$runs" -eq $(call engine_cases_run_count,$(3)) && test "$$missed" -eq 0
+endef
+
 # Figures of the four-state runs
 define engine_cases_figures
 while read -r simulator test outstanding status log; do \
@@ -98,34 +126,30 @@ endef
 
 # Bench on the RTL
 engine-cases:
-	@$(call engine_cases_runs,$(RTL),$(ENGINE_CASES)/rtl)
+	@$(call engine_cases_runs,$(RTL),$(ENGINE_CASES)/rtl,$(ENGINE_CASES_PLAN))
 	@$(call engine_cases_figures,$(ENGINE_CASES)/rtl/runs) | tee $(ENGINE_CASES)/rtl/figures
 	@$(call engine_cases_verdicts,$(ENGINE_CASES)/rtl/runs) | tee $(ENGINE_CASES)/rtl/verdicts
-	@test "$$(grep -c '^PASS ' $(ENGINE_CASES)/rtl/verdicts)" -eq $(ENGINE_CASES_RUN_COUNT)
+	@test "$$(grep -c '^PASS ' $(ENGINE_CASES)/rtl/verdicts)" -eq $(call engine_cases_run_count,$(ENGINE_CASES_PLAN))
 
 # Bench on the RTL of release 2.2
-# Passes only when every run fails with an error of the bench's own, not by stopping short, so each
-# test is seen to catch the fault that it was written for.
 engine-cases-before:
 	@rm -rf $(ENGINE_CASES)/before && mkdir -p $(ENGINE_CASES)/before/export
 	@git archive $(ENGINE_CASES_BEFORE) rtl | tar -x -C $(ENGINE_CASES)/before/export
 	@test -n "$$(ls $(ENGINE_CASES)/before/export/rtl/*.v)"
-	@$(call engine_cases_runs,$(ENGINE_CASES)/before/export/rtl/*.v,$(ENGINE_CASES)/before/runs)
+	@$(call engine_cases_runs,$(ENGINE_CASES)/before/export/rtl/*.v,$(ENGINE_CASES)/before/runs,$(ENGINE_CASES_BEFORE_PLAN))
 	@$(call engine_cases_figures,$(ENGINE_CASES)/before/runs/runs) | tee $(ENGINE_CASES)/before/figures
 	@$(call engine_cases_verdicts,$(ENGINE_CASES)/before/runs/runs) > $(ENGINE_CASES)/before/verdicts
-	@missed=0; \
-	while read -r verdict simulator test outstanding detail; do \
-	  outstanding=$${outstanding%:}; \
-	  if [ "$$verdict" = FAIL ] && [[ "$$detail" != *"did not run to its end"* ]]; then \
-	    echo "caught by $$simulator $$test at OUTSTANDING $$outstanding: $$detail"; \
-	  else \
-	    echo "MISSED by $$simulator $$test at OUTSTANDING $$outstanding: $$verdict $$detail"; \
-	    missed=$$((missed + 1)); \
-	  fi; \
-	done < $(ENGINE_CASES)/before/verdicts; \
-	runs=$$(wc -l < $(ENGINE_CASES)/before/verdicts); \
-	echo "release 2.2: $$runs runs, $$missed missed"; \
-	test "$$runs" -eq $(ENGINE_CASES_RUN_COUNT) && test "$$missed" -eq 0
+	@$(call engine_cases_caught,$(ENGINE_CASES)/before/verdicts,release 2.2,$(ENGINE_CASES_BEFORE_PLAN))
+
+# Bench on the RTL that drops the first unit after a reset when its beat 0 is misnumbered
+engine-cases-before-framing:
+	@rm -rf $(ENGINE_CASES)/before_framing && mkdir -p $(ENGINE_CASES)/before_framing/export
+	@git archive $(ENGINE_CASES_FRAMING_BEFORE) rtl | tar -x -C $(ENGINE_CASES)/before_framing/export
+	@test -n "$$(ls $(ENGINE_CASES)/before_framing/export/rtl/*.v)"
+	@$(call engine_cases_runs,$(ENGINE_CASES)/before_framing/export/rtl/*.v,$(ENGINE_CASES)/before_framing/runs,$(ENGINE_CASES_FRAMING_PLAN))
+	@$(call engine_cases_figures,$(ENGINE_CASES)/before_framing/runs/runs) | tee $(ENGINE_CASES)/before_framing/figures
+	@$(call engine_cases_verdicts,$(ENGINE_CASES)/before_framing/runs/runs) > $(ENGINE_CASES)/before_framing/verdicts
+	@$(call engine_cases_caught,$(ENGINE_CASES)/before_framing/verdicts,$(ENGINE_CASES_FRAMING_BEFORE),$(ENGINE_CASES_FRAMING_PLAN))
 
 # Mutants
 # The sign-off's mutation check left two APB slave mutants alive, which the locked bench cannot reach:

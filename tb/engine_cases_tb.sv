@@ -244,12 +244,15 @@ module engine_cases_tb;
     bit [26:0] location;
     bit        stale;
     bit        unknown;
+    bit        failed;
+    int        return_index;
   } staged_t;
 
   typedef struct {
     bit [26:0] location;
     bit [3:0]  position;
     bit [31:0] wordline;
+    int        return_index;
   } record_t;
 
   typedef struct {
@@ -281,17 +284,23 @@ module engine_cases_tb;
   first_beat_t first_beats [$];
   bit [31:0]   wordlines [$];
   record_t     records_expected [$];
+  record_t     failed_expected [$];
+  bit [95:0]   failed_records [$];
   bit          dst_in_unit = 1'b0;
   int          dst_next_beat = 0;
   bit          dst_pad = 1'b0;
   bit [26:0]   dst_location;
+  int          dst_return_index;
   bit [31:0]   group_wordline;
   int          group_position = 0;
   longint      record_sequence = 0;
   longint      rdesc_offered_edge = 0;
   bit          rdesc_holding = 1'b0;
   int          tags_in_use = 0;
+  int          return_count = 0;
+  int          last_record_index = -1;
   int          copied_count = 0;
+  int          failed_count = 0;
   int          pad_count = 0;
   int          stale_dropped = 0;
   int          unknown_expected = 0;
@@ -317,12 +326,17 @@ module engine_cases_tb;
     first_beats.delete();
     wordlines.delete();
     records_expected.delete();
+    failed_expected.delete();
+    failed_records.delete();
     dst_in_unit = 1'b0;
     group_position = 0;
     record_sequence = 0;
     rdesc_holding = 1'b0;
     tags_in_use = 0;
+    return_count = 0;
+    last_record_index = -1;
     copied_count = 0;
+    failed_count = 0;
     pad_count = 0;
     stale_dropped = 0;
     unknown_expected = 0;
@@ -433,6 +447,7 @@ module engine_cases_tb;
     int          beat;
     bit [5:0]    tag;
     first_beat_t first;
+    record_t     record;
     beat = int'(header[14:7]);
     tag = header[5:0];
     if (return_kind == RETURN_FRAGMENT) begin
@@ -442,6 +457,7 @@ module engine_cases_tb;
     if (!returning_active) begin
       returning_active = 1'b1;
       returning_beats = 0;
+      returning.failed = 1'b0;
       if (return_kind == RETURN_UNKNOWN || !tag_busy[tag]) begin
         returning.unknown = 1'b1;
         returning.stale = 1'b0;
@@ -457,11 +473,23 @@ module engine_cases_tb;
         first_beats.push_back(first);
       end
     end
+    if (beat != returning_beats || header[6])
+      returning.failed = 1'b1;
     returning_beats++;
     if (returning_beats == 256) begin
       returning_active = 1'b0;
-      if (returning.unknown)
+      returning.return_index = return_count;
+      return_count++;
+      if (returning.unknown) begin
         unknown_expected++;
+      end else if (returning.failed && !returning.stale) begin
+        record.location = returning.location;
+        record.position = 4'd0;
+        record.wordline = 32'd0;
+        record.return_index = returning.return_index;
+        failed_expected.push_back(record);
+        failed_count++;
+      end
       staged.push_back(returning);
     end
   endfunction
@@ -497,17 +525,19 @@ module engine_cases_tb;
       dst_next_beat = 0;
       dst_pad = pad;
       if (!pad) begin
-        while (staged.size() > 0 && (staged[0].unknown || staged[0].stale)) begin
-          if (!staged[0].unknown)
+        while (staged.size() > 0 && (staged[0].unknown || staged[0].stale || staged[0].failed)) begin
+          if (staged[0].stale && !staged[0].unknown)
             stale_dropped++;
           void'(staged.pop_front());
         end
         if (staged.size() == 0) begin
           fail("destination unit with no returned unit behind it");
           dst_location = 27'h7FFFFFF;
+          dst_return_index = -1;
         end else begin
           returned = staged.pop_front();
           dst_location = returned.location;
+          dst_return_index = returned.return_index;
         end
       end
     end
@@ -530,28 +560,41 @@ module engine_cases_tb;
         record.location = dst_location;
         record.position = position;
         record.wordline = wordline;
+        record.return_index = dst_return_index;
         records_expected.push_back(record);
       end
     end
   endfunction
 
   // Map-update records
+  // Records follow the order of the units' last return beats, failed units included.
   function automatic void take_record(input bit [95:0] data);
     record_t expected;
     if (data[27]) begin
-      fail($sformatf("map-update record %h marks unit %h failed", data, data[26:0]));
-      record_sequence++;
-      return;
+      failed_records.push_back(data);
+      if (failed_expected.size() == 0) begin
+        fail($sformatf("map-update record %h marks unit %h failed", data, data[26:0]));
+        record_sequence++;
+        return;
+      end
+      expected = failed_expected.pop_front();
+      if (data[26:0] !== expected.location || data[63:28] !== 36'd0 || data[95:64] !== 32'(record_sequence))
+        fail($sformatf("map-update record %h, expected %h failed with no new location, sequence %0d", data,
+                       expected.location, record_sequence));
+    end else begin
+      if (records_expected.size() == 0) begin
+        fail($sformatf("map-update record %h with no copied unit behind it", data));
+        return;
+      end
+      expected = records_expected.pop_front();
+      if (data[26:0] !== expected.location || data[31:28] !== expected.position ||
+          data[63:32] !== expected.wordline || data[95:64] !== 32'(record_sequence))
+        fail($sformatf("map-update record %h, expected %h at position %0d of wordline %h, sequence %0d", data,
+                       expected.location, expected.position, expected.wordline, record_sequence));
     end
-    if (records_expected.size() == 0) begin
-      fail($sformatf("map-update record %h with no copied unit behind it", data));
-      return;
-    end
-    expected = records_expected.pop_front();
-    if (data[26:0] !== expected.location || data[27] !== 1'b0 || data[31:28] !== expected.position ||
-        data[63:32] !== expected.wordline || data[95:64] !== 32'(record_sequence))
-      fail($sformatf("map-update record %h, expected %h at position %0d of wordline %h, sequence %0d", data,
-                     expected.location, expected.position, expected.wordline, record_sequence));
+    if (expected.return_index <= last_record_index)
+      fail($sformatf("map-update record %h comes after the record of a unit returned later", data));
+    last_record_index = expected.return_index;
     record_sequence++;
   endfunction
 
@@ -642,12 +685,20 @@ module engine_cases_tb;
   bit cut_done = 1'b0;
   longint cut_fall_edge = 0;
 
+  // Beat 0 of one unit can carry a wrong beat number
+  bit        misnumber_armed = 1'b0;
+  int        misnumber_unit = 0;
+  int        misnumber_value = 0;
+  bit        misnumber_sent = 1'b0;
+  bit [26:0] misnumbered_location = 27'd0;
+
   function automatic int return_latency();
     return random_range(latency_low, latency_high);
   endfunction
 
   task automatic send_unit(input read_t read);
     bit [31:0] crc;
+    bit [7:0]  beat_number;
     int        started;
     bit        cut_here;
     crc = unit_crc(read.location);
@@ -656,7 +707,14 @@ module engine_cases_tb;
     for (int beat = 0; beat < 256; beat++) begin
       ret_valid = 1'b1;
       ret_data = unit_beat(read.location, beat);
-      ret_hdr = {(beat == 255) ? crc : 32'd0, 17'd0, 8'(beat), 1'b0, read.tag};
+      beat_number = 8'(beat);
+      if (misnumber_armed && units_started == misnumber_unit && beat == 0) begin
+        misnumber_armed = 1'b0;
+        misnumber_sent = 1'b1;
+        misnumbered_location = read.location;
+        beat_number = 8'(misnumber_value);
+      end
+      ret_hdr = {(beat == 255) ? crc : 32'd0, 17'd0, beat_number, 1'b0, read.tag};
       if (cut_armed && units_started == cut_unit && beat == cut_beat) begin
         cut_armed = 1'b0;
         cut_here = 1'b1;
@@ -895,13 +953,15 @@ module engine_cases_tb;
     if ((copied_count + pad_count) % 16 != 0 || groups !== 32'((copied_count + pad_count) / 16))
       fail($sformatf("%s: %0d units and %0d padding units sent, GROUPS_CLOSED %0d", where, copied_count, pad_count,
                      groups));
-    if (copied !== 32'(copied_count) || stale !== 32'(stale_expected) || failed !== 32'd0 ||
+    if (copied !== 32'(copied_count) || stale !== 32'(stale_expected) || failed !== 32'(failed_count) ||
         unknown !== 32'(unknown_expected) || tags_out !== 32'(tags_in_use))
-      fail($sformatf("%s: COPIED_UNITS %0d, STALE_UNITS %0d, FAILED_UNITS %0d, UNKNOWN_TAG_UNITS %0d, TAGS_OUT %0d; expected %0d, %0d, 0, %0d, %0d",
-                     where, copied, stale, failed, unknown, tags_out, copied_count, stale_expected,
+      fail($sformatf("%s: COPIED_UNITS %0d, STALE_UNITS %0d, FAILED_UNITS %0d, UNKNOWN_TAG_UNITS %0d, TAGS_OUT %0d; expected %0d, %0d, %0d, %0d, %0d",
+                     where, copied, stale, failed, unknown, tags_out, copied_count, stale_expected, failed_count,
                      unknown_expected, tags_in_use));
     if (records_expected.size() != 0)
       fail($sformatf("%s: %0d copied units without a map-update record", where, records_expected.size()));
+    if (failed_expected.size() != 0)
+      fail($sformatf("%s: %0d failed units without a map-update record", where, failed_expected.size()));
   endtask
 
   // Scan rate
@@ -1228,6 +1288,133 @@ module engine_cases_tb;
     return_framing_case("beat_0", 0, 1'b1);
   endtask
 
+  // First unit framing
+  // The first unit returned after power-up or after a core reset has a wrong number on beat 0. It
+  // must fail as any other misnumbered unit, free its tag and let the engine drain.
+  task automatic framing_fold(input bit [12:0] block, input int first_unit);
+    longint start;
+    for (int index = 0; index < 5; index++)
+      set_unit(block, first_unit + 4000 * index);
+    bitmap_latency = 20;
+    latency_low = 5;
+    latency_high = 20;
+    insert_candidate(5, block);
+    apb_write(REG_CONTROL, 32'd1);
+    start = edge_count;
+    while (copied_count + failed_count < 5 && edge_count < start + 20000)
+      wait_cycles(20);
+    if (copied_count + failed_count < 5)
+      fail($sformatf("%0d units copied and %0d failed of the five of block %h", copied_count, failed_count, block));
+  endtask
+
+  task automatic self_test_after_drain(input string where);
+    bit [31:0] status;
+    bit [31:0] data;
+    longint    start;
+    apb_write(REG_SELF_TEST, 32'd1);
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_SELF_TEST_REFUSED]) begin
+      fail($sformatf("%s: self-test start refused, STATUS %h", where, status));
+      apb_write(REG_STATUS, 32'h0000_0100);
+      return;
+    end
+    start = edge_count;
+    do begin
+      wait_cycles(500);
+      apb_read(REG_SELF_TEST, data);
+    end while ((data[SELF_TEST_RUNNING] || !data[SELF_TEST_DONE]) && edge_count < start + 8000);
+    if (data[SELF_TEST_RUNNING] || !data[SELF_TEST_DONE] || data[8:0] !== 9'd0)
+      fail($sformatf("%s: self-test ended with SELF_TEST %h", where, data));
+
+    // The self-test empties the group map
+    wordlines.delete();
+  endtask
+
+  task automatic first_unit_framing_case(input string name, input int number, input bit after_reset,
+                                         input int index);
+    bit [31:0] status;
+    bit [31:0] registers [4];
+    bit [95:0] record;
+    note($sformatf("case %s: beat 0 of the first unit numbered %0d", name, number));
+    if (after_reset) begin
+      prepare(1);
+      framing_fold(block_id(0, 'h800 + index), 20 + index);
+      wait_idle(10000, status);
+      check_counters($sformatf("case %s, fold before the reset", name));
+      if (copied_count != 5 || pad_count != 11)
+        fail($sformatf("case %s: fold before the reset copied %0d units with %0d padding units, 5 and 11 expected",
+                       name, copied_count, pad_count));
+
+      // Core reset of three cycles with nothing in flight
+      prepare(1);
+    end else begin
+      clear_bitmaps();
+      push_wordlines(1);
+    end
+
+    misnumber_unit = units_started;
+    misnumber_value = number;
+    misnumber_sent = 1'b0;
+    misnumber_armed = 1'b1;
+    framing_fold(block_id(1, 'h800 + index), 30 + index);
+    if (!misnumber_sent) begin
+      misnumber_armed = 1'b0;
+      fail($sformatf("case %s: the decoder never sent the misnumbered beat", name));
+    end
+
+    // The freed tag is the lowest, so the second read takes it again.
+    if (read_log.size() < 2 || first_beats.size() == 0) begin
+      fail($sformatf("case %s: %0d reads and %0d first beats, too few to judge the first tag", name,
+                     read_log.size(), first_beats.size()));
+    end else begin
+      if (read_log[0].location != misnumbered_location || first_beats[0].location != misnumbered_location)
+        fail($sformatf("case %s: misnumbered unit %h is not the first read and return", name, misnumbered_location));
+      if (read_log[1].offered_edge < first_beats[0].edge_taken + 4)
+        fail($sformatf("case %s: second read offered %0d cycles after the first unit's first beat, too soon for the tag",
+                       name, read_log[1].offered_edge - first_beats[0].edge_taken));
+      else if (read_log[1].tag != read_log[0].tag)
+        fail($sformatf("case %s: second read on tag %0d, first unit's tag %0d not freed by its first beat", name,
+                       read_log[1].tag, read_log[0].tag));
+    end
+
+    wait_idle(10000, status);
+    apb_read(REG_COPIED_UNITS, registers[0]);
+    apb_read(REG_FAILED_UNITS, registers[1]);
+    apb_read(REG_UNKNOWN_TAG_UNITS, registers[2]);
+    apb_read(REG_TAGS_OUT, registers[3]);
+    figure($sformatf("%s_registers", name),
+           $sformatf("COPIED_UNITS %0d FAILED_UNITS %0d UNKNOWN_TAG_UNITS %0d TAGS_OUT %0d STATUS %h padding %0d",
+                     registers[0], registers[1], registers[2], registers[3], status, pad_count));
+    if (registers[0] !== 32'd4 || registers[1] !== 32'd1 || registers[2] !== 32'd0 || registers[3] !== 32'd0)
+      fail($sformatf("case %s: COPIED_UNITS %0d, FAILED_UNITS %0d, UNKNOWN_TAG_UNITS %0d, TAGS_OUT %0d; 4, 1, 0, 0 expected",
+                     name, registers[0], registers[1], registers[2], registers[3]));
+    if (copied_count != 4 || pad_count != 12)
+      fail($sformatf("case %s: %0d units and %0d padding units sent, 4 and 12 expected", name, copied_count,
+                     pad_count));
+    check_counters($sformatf("case %s", name));
+
+    // Failed record of the misnumbered unit
+    if (failed_records.size() != 1) begin
+      fail($sformatf("case %s: %0d failed map-update records, 1 expected", name, failed_records.size()));
+    end else begin
+      record = failed_records[0];
+      if (record[26:0] !== misnumbered_location || record[27] !== 1'b1)
+        fail($sformatf("case %s: failed record %h, unit %h expected", name, record, misnumbered_location));
+    end
+
+    self_test_after_drain($sformatf("case %s", name));
+    note($sformatf("case %s done, %0d errors so far", name, errors));
+  endtask
+
+  // Power-up comes first, with no core reset since the bench released rst_n.
+  task automatic run_first_unit_framing();
+    first_unit_framing_case("power_up_beat_1", 1, 1'b0, 0);
+    first_unit_framing_case("reset_beat_1", 1, 1'b1, 1);
+    first_unit_framing_case("reset_beat_255", 255, 1'b1, 2);
+    first_unit_framing_case("reset_beat_128", 128, 1'b1, 3);
+    first_unit_framing_case("reset_beat_2", 2, 1'b1, 4);
+  endtask
+
   // Idle under invalidations
   // Three invalidations, one every four cycles, of blocks that the engine does not hold. The
   // register access starts from 0 to 13 cycles after the first, so the core samples it from 1 to 12
@@ -1511,6 +1698,7 @@ module engine_cases_tb;
       "scan_rate": run_scan_rate();
       "double_victim": run_double_victim();
       "return_framing": run_return_framing();
+      "first_unit_framing": run_first_unit_framing();
       "idle_invalidation": run_idle_invalidation();
       "apb_core_reset": run_apb_core_reset();
       default: fail($sformatf("no test named '%s'", test_name));
