@@ -52,7 +52,31 @@ $(KIT)/%_TT_1p8V_25C.lib: $(LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 $(KIT)/%_TT_1p8V_25C_fast.lib: $(KIT)/%_TT_1p8V_25C.lib
 	sed 's/^library *(\(.*\)) *{/library(\1_fast) {/' $< > $@
 
+# Layout base
+# C0 is laid out from the RTL before the return framing mend (commit 28d0b08, run c0-16), and the mend
+# goes in by an ECO on the routed layout (flow/scripts/framing_eco.tcl), which keeps c0-16's routes. The
+# base RTL is the RTL with the mend's patch taken out, and the build stops unless it is c0-16's RTL.
+LAYOUT_BASE := $(BUILD)/layout_base
+LAYOUT_RTL := $(addprefix $(LAYOUT_BASE)/,$(RTL))
+FRAMING_MEND := flow/framing_mend.patch
+LAYOUT_BASE_RTL_HASH := d3995ed8fe04f83e1d366fdf63475a75edfa30eb692c0fa70b37d5b58e7ca9ed
+
+$(LAYOUT_BASE)/rtl.key: FORCE
+	$(call write_key,$(RTL) $(FRAMING_MEND))
+
+$(LAYOUT_BASE)/rtl.done: $(LAYOUT_BASE)/rtl.key
+	rm -rf $(LAYOUT_BASE)/rtl $@
+	mkdir -p $(LAYOUT_BASE)/rtl
+	cp $(RTL) $(LAYOUT_BASE)/rtl/
+	patch -s -R -p1 -F0 --no-backup-if-mismatch -d $(LAYOUT_BASE) < $(FRAMING_MEND)
+	hash=$$(cat $(LAYOUT_RTL) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$hash" != $(LAYOUT_BASE_RTL_HASH) ]; then \
+	    echo "the layout base RTL is not c0-16's (sha256 $$hash)"; exit 1; \
+	  fi
+	touch $@
+
 # Synthesis
+# The RTL's netlist is the one that sign-off reads, and the base's is the one that is laid out.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fold_engine.v
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/stats.rpt
@@ -68,6 +92,21 @@ $(SYNTH_DIR)/stats.rpt $(SYNTH_DIR)/cell_area: $(SYNTH_NETLIST) flow/scripts/net
 	python3 flow/scripts/netlist_stats.py $< --liberty $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--liberty $(lib)) \
 	  --area-out $(SYNTH_DIR)/cell_area > $(SYNTH_DIR)/stats.rpt
 	cat $(SYNTH_DIR)/stats.rpt
+
+LAYOUT_SYNTH_DIR := $(BUILD)/synth_base
+LAYOUT_SYNTH_NETLIST := $(LAYOUT_SYNTH_DIR)/fold_engine.v
+
+$(LAYOUT_SYNTH_DIR)/inputs.key: FORCE $(LAYOUT_BASE)/rtl.done
+	$(call write_key,$(LAYOUT_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+
+$(LAYOUT_SYNTH_NETLIST): $(LAYOUT_SYNTH_DIR)/inputs.key
+	$(SYNTH_RUN) $(LAYOUT_SYNTH_DIR) constraints/fold_engine_flow.sdc $(LAYOUT_RTL) > $(LAYOUT_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(LAYOUT_SYNTH_DIR)/synth.log; exit 1; }
+
+$(LAYOUT_SYNTH_DIR)/stats.rpt $(LAYOUT_SYNTH_DIR)/cell_area: $(LAYOUT_SYNTH_NETLIST) flow/scripts/netlist_stats.py
+	python3 flow/scripts/netlist_stats.py $< --liberty $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--liberty $(lib)) \
+	  --area-out $(LAYOUT_SYNTH_DIR)/cell_area > $(LAYOUT_SYNTH_DIR)/stats.rpt
+	cat $(LAYOUT_SYNTH_DIR)/stats.rpt
 
 # Area by unit, from a run that keeps the hierarchy
 $(SYNTH_DIR)/units/cells.rpt: $(SYNTH_DIR)/inputs.key
@@ -106,7 +145,7 @@ OUTLINE_OPTIONS = $(if $(filter grid,$(FOLD_FLOORPLAN)),-layout grid -placed_are
 PLACE_SCRIPTS := $(addprefix flow/scripts/,spares.tcl least_spare_cover.py scan_stitch.tcl after_global_place.tcl channel_rows.tcl place_checks.tcl) flow/least_cover.mk
 
 # Outline from the synthesized area
-$(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
+$(BUILD)/flow/outline.mk: $(LAYOUT_SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
 	@mkdir -p $(@D)
 	tclsh flow/scripts/outline.tcl $$(cat $<) $(OUTLINE_OPTIONS) -o $@
 
@@ -114,12 +153,12 @@ $(BUILD)/flow/outline.mk: $(SYNTH_DIR)/cell_area flow/scripts/outline.tcl FORCE
 GRID_FENCES := $(if $(filter grid,$(FOLD_FLOORPLAN)),$(BUILD)/flow/unit_fences.txt)
 $(BUILD)/flow/floorplan.key: FORCE $(KIT_FILES) $(BUILD)/flow/outline.mk
 	$(if $(GRID_FENCES),@mkdir -p $(@D) && echo "$(FOLD_UNIT_FENCES)" > $(GRID_FENCES))
-	$(call write_key,$(SYNTH_NETLIST) $(CONSTRAINTS) $(KIT_FILES) $(BUILD)/flow/outline.mk flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk $(GRID_FENCES))
+	$(call write_key,$(LAYOUT_SYNTH_NETLIST) $(CONSTRAINTS) $(KIT_FILES) $(BUILD)/flow/outline.mk flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk $(GRID_FENCES))
 
 $(BUILD)/flow/floorplan.odb: $(BUILD)/flow/floorplan.key
 	rm -rf $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath constraints/fold_engine_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 	$(FLOW) do-floorplan
@@ -202,14 +241,15 @@ $(BUILD)/flow/detail_route.odb: $(BUILD)/flow/route.key
 	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/flow/detail_route.sdc
 	cp $(RESULTS)/5_2_route.odb $@
 
-# Repair on extracted wires, then fill
+# Return framing ECO, repair on extracted wires, then fill
 $(BUILD)/flow/eco.key: FORCE $(BUILD)/flow/detail_route.odb
-	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl $(ROUTED_REPAIR_HOOK))
+	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/framing_eco.tcl flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl $(ROUTED_REPAIR_HOOK))
 
 $(BUILD)/flow/route.odb: $(BUILD)/flow/eco.key
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	cp $(BUILD)/flow/detail_route.odb $(RESULTS)/5_2_route.odb
 	cp $(BUILD)/flow/detail_route.sdc $(RESULTS)/5_1_grt.sdc
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/framing_eco.tcl) RUN_LOG_NAME_STEM=5_2_framing_eco
 	ROUTED_RC_RULES=$(RC_RULES).max.calibre ROUTED_REPAIR_HOOK=$(abspath $(ROUTED_REPAIR_HOOK)) $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_routed_repair
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(BUILD)/flow/route.sdc
@@ -329,8 +369,9 @@ early: $(CTS_DEF) $(C0)/design.json
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/eq/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL)
 
-equiv-place: $(PLACED_NETLIST)
-	SCAN=1 $(EQUIV_RUN) $(BUILD)/eq/place $(PLACED_NETLIST) "" $(RTL)
+# The placed netlist is the layout base's, before the framing ECO.
+equiv-place: $(PLACED_NETLIST) $(LAYOUT_BASE)/rtl.done
+	SCAN=1 $(EQUIV_RUN) $(BUILD)/eq/place $(PLACED_NETLIST) "" $(LAYOUT_RTL)
 
 # Own checks on the final layout and netlists
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -412,7 +453,7 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift observation-check gate-capture gate-capture-negative reset-sim em-check memory-clock-benches issuer-lookup-bench \
   port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate engine-cases \
-  engine-cases-before engine-cases-negative issuer-invalidation-bench issuer-invalidation-bench-negative
+  engine-cases-before engine-cases-before-framing engine-cases-negative issuer-invalidation-bench issuer-invalidation-bench-negative
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -465,7 +506,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(BUILD)/eq
+	rm -rf $(BUILD)/synth $(BUILD)/synth_base $(BUILD)/layout_base $(BUILD)/flow $(BUILD)/kit $(BUILD)/eq
 
 FORCE:
 

@@ -19,7 +19,7 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 # The netlist comes from the project's own synthesis and replaces the flow's.
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.v))
-export SYNTH_NETLIST_FILES = $(BUILD)/synth/fold_engine.v
+export SYNTH_NETLIST_FILES = $(BUILD)/synth_base/fold_engine.v
 export SDC_FILE = $(PROJECT)/constraints/fold_engine_flow.sdc
 export FOLD_FLOW_SDC = $(SDC_FILE)
 
