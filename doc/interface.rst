@@ -335,8 +335,10 @@ Decoder return (south)
 A unit is returned as 256 beats, beat 0 first. Other units' beats never come between them, but the
 decoder may pause between beats. The CRC is the usual CRC-32 (polynomial 0x04C11DB7, reflected, initial
 value and final XOR 0xFFFFFFFF) over the bytes in order, beat 0 byte 0 first. A beat whose ``beat`` field
-is not the expected one marks the unit failed. The one exception is the first beat due after a core reset,
-which Reset of one domain alone covers.
+is not the expected one marks the unit failed. The one exception is a first beat that comes after a core
+reset and before the engine's first descriptor after it, which Reset of one domain alone covers. From the
+first descriptor taken on, every unit is framed, looked up and judged, so a first unit whose beat 0 is
+misnumbered gets a failed record and frees its tag like any other.
 
 At the first beat the engine looks up the tag. The unit is then handled by the first rule that applies:
 
@@ -715,8 +717,10 @@ Reset of one domain alone
        registers and counters. Folding is stopped. Returns that come back afterwards on any tag are
        accepted and dropped as UNKNOWN_TAG_UNITS, late bitmap beats as BITMAP_DROPPED. The decoder can be
        part way through a unit when the reset comes, and a source holds its beat across it, so until the
-       first beat numbered 0 the engine accepts and drops each beat whose ``beat`` field is not 0, and
-       counts it nowhere. From that beat on units are framed as usual. An APB access that meets the reset
+       first beat numbered 0 or the first read descriptor or bitmap fetch taken (``rdesc_valid`` and
+       ``rdesc_ready`` high), whichever comes first, the engine accepts and drops each beat whose ``beat``
+       field is not 0, and counts it nowhere. From then on units are framed as usual. Because of the
+       flush below, no remains of a unit cut by the reset come after the engine's first descriptor. An APB access that meets the reset
        ends as the APB3 section gives. The pass-through is not affected. Firmware writes FOLD_ENABLE only
        after the controller has flushed every read and bitmap fetch that the engine sent before the reset.
    * - ``presetn`` alone
