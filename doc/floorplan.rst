@@ -10,6 +10,12 @@ die, ``io_pins.tcl`` places the pins, ``macro_placement.tcl`` places the macros 
 and ``pdn.tcl`` builds the power grid. ``checks/floorplan_check.tcl`` holds a placed design to the rules on
 this page.
 
+C0's layout is placed and routed from the RTL without the return framing mend, which gives release 2.3's
+layout (run c0-16) byte for byte, and ``flow/scripts/framing_eco.tcl`` then adds the mend to the routed
+layout: an a211o takes the place of the OR2 in front of the framed register, and only its five nets are
+routed again before the repair of the routed layout. A fresh placement of the mended RTL left three gcell
+edges over in the south pocket (run c0-17a), for the reason given under Open items.
+
 Layout
 ------
 
@@ -853,6 +859,12 @@ Open items
 * In A0 and B0 the spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They
   cover samples of every row, and 19 of them stand at the heap compare for B0's tie-break. C0 needs no
   cluster, and its 69 groups are the proven least cover of every row at 148.5 um on 60 um windows of every
-  20th row, 2.44% of instances with every logic cell within 148.3 um of a group (run c0-13). Finer windows
-  lower the proven floor only to 66 groups (2.3%), and about 2% would be 57 groups, which leaves rows out of
-  reach, so a cover that also reaches the cells added after placement stays near 2.4% on this floorplan.
+  20th row, 2.31% of instances with every logic cell within 148.3 um of a group (runs c0-16 and c0-17).
+  Finer windows lower the proven floor only to 66 groups (2.2%), and about 2% would be 60 groups, which
+  leaves rows out of reach, so a cover that also reaches the cells added after placement stays near 2.3%
+  on this floorplan.
+* The routing margin around the group map is thin. West of the map's foot, between x = 940 and 1,221 um
+  and y = 100 and 220 um, every second gcell column carries met2 at its adjusted capacity (run c0-17a), and
+  the map's top rows, the mouth and the north pin field are close to theirs. A new placement tips one to 17
+  edges over by chance (runs c0-16a to c0-16q and c0-17a), so small changes of C0's RTL go in by ECO on the
+  routed layout.

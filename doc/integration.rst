@@ -86,8 +86,8 @@ the strap ends.
 Power by group
 ~~~~~~~~~~~~~~
 
-The workload draws 74.0 mW at tt on C0 of release 2.3 (run c0-16). It drew 73.5 mW on release 2.2's
-c0-15 and 73.9 mW on release 2.1's c0-14, against 88.9 mW on A0 (route-8). ``make
+The workload draws 74.0 mW at tt on C0 of release 2.4 (run c0-17), as on release 2.3's c0-16. It drew
+73.5 mW on release 2.2's c0-15 and 73.9 mW on release 2.1's c0-14, against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
 
@@ -99,17 +99,21 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - C0, c0-14 (mW)
      - C0, c0-15 (mW)
      - C0, c0-16 (mW)
+     - C0, c0-17 (mW)
    * - Memory clock pins
      - 26.29
      - 13.06
      - 13.06
+     - 13.20
      - 13.20
    * - Memory outputs and leakage
      - 0.28
      - 0.27
      - 0.26
      - 0.29
+     - 0.29
    * - Memory allowance of the limits (9 x 3 mW)
+     - 27.00
      - 27.00
      - 27.00
      - 27.00
@@ -119,18 +123,22 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - 8.41
      - 8.47
      - 8.42
+     - 8.42
    * - Clock gates
      - 0.12
      - 0.18
      - 0.18
+     - 0.19
      - 0.19
    * - Registers
      - 9.96
      - 8.36
      - 8.32
      - 8.27
+     - 8.27
    * - Spare cells
      - 0.70
+     - 0.49
      - 0.49
      - 0.49
      - 0.49
@@ -139,20 +147,24 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - 13.93
      - 13.38
      - 14.19
+     - 14.20
    * - Logic
      - 1.03
      - 1.35
      - 1.30
+     - 1.16
      - 1.16
    * - Port buffers
      - 0.94
      - 0.91
      - 1.02
      - 0.79
+     - 0.79
    * - Total
      - 88.93
      - 73.95
      - 73.47
+     - 74.00
      - 74.00
 
 In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
@@ -174,7 +186,8 @@ Release 2.3 (c0-16) draws 0.52 mW more than c0-15. Its scanner has a next-word r
 read-modify-write word, and the read-modify-write words, the word register and the next-word register sit
 behind clock gates of their own. Without those gates the first layout of the release drew 75.70 mW
 (c0-16d), with the clock tree 1.67 mW above c0-15. The repair buffers take 0.81 mW more, since repair now
-works to the memories' sign-off late factor of 2.90, and the clock tree 0.05 mW less.
+works to the memories' sign-off late factor of 2.90, and the clock tree 0.05 mW less. Release 2.4 (c0-17)
+is c0-16 with one gate changed by ECO, and the repair's rework of buffers moved the total by less than 0.01 mW.
 
 The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
 selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving
@@ -217,7 +230,7 @@ The memories have a typical view only, so every model is an estimate on the path
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
 does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
 delays must fall from the slow model to the typical one and from there to the fast one (on C0, the
-smallest are 5.038, 2.711 and 1.777 ns, run c0-16). The memories' own arcs are derated by 2.90 late and
+smallest are 5.038, 2.711 and 1.778 ns, run c0-17). The memories' own arcs are derated by 2.90 late and
 0.38 early, the corner ratios of the cells beside them with some margin (``make memory-derate``). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the

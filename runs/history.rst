@@ -288,3 +288,21 @@ layout of C0 and the recorded figures of all three, and CI passed on a fresh clo
 review of the change while it was signed off found two faults in the interface's table of APB accesses
 against a core reset (design review, rows F1 and F2), which was corrected.
 
+
+Release 2.4
+-----------
+
+Release 2.4 mends a fault of release 2.3's return framing. The framing dropped beats numbered other than 0
+where a first beat was due until the first beat numbered 0, to get rid of a unit that a core reset had cut,
+and so also dropped the first unit after power-up or any reset when its beat 0 was misnumbered. That
+unit's tag stayed in use, it got no failed record, and the engine could not drain. The framing now also
+starts with the engine's first descriptor taken after the reset, which the controller's flush puts after
+every remain of a cut unit. A new test of the engine cases fails on release 2.3's RTL and passes on the
+mended one.
+
+A fresh layout of the mended RTL left three gcell edges over in the south pocket (c0-17a), where met2 runs
+at its adjusted capacity over a wide band, as most layouts of release 2.3 had. The mend is one gate, so C0
+keeps c0-16's layout: the flow places and routes the RTL without the mend, which gives c0-16 byte for byte,
+and an ECO on the routed layout swaps the OR2 in front of the framed register for an a211o and routes its
+five nets. The repair of the routed layout then runs as in every build. The result (c0-17) met the whole
+sign-off but the die-area goal, with c0-16's figures or better, and every own check.

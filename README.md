@@ -6,7 +6,7 @@ count, reads each victim's valid 4 KB units through the LDPC decoder, checks the
 out as 16-unit wordline groups with one map-update record per unit. The buffer manager's 290-bit
 write-data bus crosses it from west to east in two register stages.
 
-![Routed C0 layout, run c0-16](runs/c0-16.png)
+![Routed C0 layout, run c0-17](runs/c0-17.png)
 
 C0 is the current revision, a full-layer revision made to recover power. It carries B0's two changes in
 its RTL ((a) the heap's sibling compare resolves equal valid counts toward the older block, and (b)
@@ -16,32 +16,33 @@ the self-test read register and the heap's entry registers are gated too. From r
 also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected. From
 release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture sees a
 port enable that no longer opens its gate. Release 2.3 mends five faults of the scanner, the return
-assembler and the APB slave that simulation showed, and lays C0 out again. Die, macro rows, power grid and
-port budgets are release 1.2's. The group map stands 2.18 um further west, and the south pins are spread
+assembler and the APB slave that simulation showed, and lays C0 out again. Release 2.4 mends the return
+assembler's framing of the first unit after a reset and takes the mend into release 2.3's layout by an ECO
+on the routed layout. Die, macro rows, power grid and port budgets are release 1.2's. The group map stands 2.18 um further west, and the south pins are spread
 wider. A0 and its metal-only respin B0, the layouts of release 1.2, are rebuilt by `make signoff` from
 commit `3264c55`. B0's ECO scripts and patches are kept in `eco/` (and their tool includes in `tools/`),
 outside the build and CI, and run at that commit.
 
 ## Targets and results
 
-C0 figures come from run c0-16 of the [runs table](runs/runs.rst), read from the whole sign-off
-(`runs/signoff.csv`, recorded on the build of commit `28d0b08`) and the own checks unless another run is
+C0 figures come from run c0-17 of the [runs table](runs/runs.rst), read from the whole sign-off
+(`runs/signoff.csv`, recorded on the build of commit `ad5c8b5`) and the own checks unless another run is
 named. A0 and
 B0 figures come from run rel12-rebuild, which rebuilt release 1.2 from commit `3264c55` with that commit's
 own constraints and checks.
 
-| Target | Specification | C0 (c0-16) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
+| Target | Specification | C0 (c0-17) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: die-area goal | SIGNOFF OPEN, 29 passed (30 in a work-area checkout); open: die-area goal | SIGNOFF OPEN, 28 passed (29 in a work-area checkout); open: die-area goal |
 | Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 74.0 mW (16.8% below) | 88.9 mW | 88.9 mW |
-| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.372 ns (func, ss) | +0.546 ns | +0.547 ns |
+| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.416 ns (func, ss) | +0.546 ns | +0.547 ns |
 | Hold, every mode | met at every corner | +0.127 ns at ff | +0.121 ns | +0.121 ns |
 | Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.576 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlist | 259.90 cycles | 259.90 cycles | 259.90 cycles |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Cells | about 14,000 with spares, at most 28,000 | 14,035 synthesized | 13,209 | 13,183 |
+| Cells | about 14,000 with spares, at most 28,000 | 14,074 synthesized | 13,209 | 13,183 |
 | Outline | 1.5:1 (1.48 to 1.52), die at most 3,540,000 um2 | 4,579,200 um2, aspect 1.492 (open) | the same | the same |
-| Routing | met1 to met5, no overflow before detailed routing | 0 edges over | ECO route, 151 nets | 0 |
+| Routing | met1 to met5, no overflow before detailed routing | 0 edges over (c0-16's route), ECO routed with no violation | ECO route, 151 nets | 0 |
 | Scan | eight chains within 5% | 583 x 7, 582 x 1 flops | A0's | 575/575/574 x 6 |
 | Reset | no control output unknown after reset | four-state simulation passes | passes | passes |
 | Spares | about 2%, no logic over 150 um from a complete group | 69 groups, 2.31%, farthest cell 148.3 um (open) | 79 cells of 21 groups used, 78 complete groups left | 99 groups, 3.45% (open in release 1.2) |
@@ -59,33 +60,27 @@ costs the silicon less would make it smaller. The power by group is in the integ
 
 ## Release
 
-This is release 2.3, a change to C0's RTL laid out again (run c0-16), with the hand-off views of `make
-views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and the die-area goal open, so C0 is
-not signed off. Timing in every mode and corner, the constraint check, the electrical limits, routing, DRC,
-LVS, equivalence, the bench, coverage, mutants, power and drop are closed, and so are the own checks of C0.
-A whole `make signoff` from a clean checkout of commit `bafbca0` (run rel-2.3, 56.0 minutes) rebuilt
-the same final DEF and netlist of C0 and the figures above, passed every own check of that commit, and
-rebuilt release 1.2 with its recorded figures. What changed from release 2.2:
+This is release 2.4, a mend of C0's return framing taken into release 2.3's layout by ECO (run c0-17),
+with the hand-off views of `make views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and
+the die-area goal open, so C0 is not signed off. Timing in every mode and corner, the constraint check, the
+electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop are closed,
+and so are the 18 own checks of C0. What changed from release 2.3:
 
-* The bitmap scan reads one word a cycle. It waited for each word before reading the next, so one victim's
-  scan took 1,023 cycles and the latency tolerance ran at 261.5 to 263 cycles a unit. A word with set bits
-  now waits in the word register or in a next-word register behind it.
-* An invalidation of a unit reaches both bitmap banks when V0 and V1 are one block.
-* After a core reset the return port drops the rest of a unit that the reset cut, beat by beat, until the
-  first beat numbered 0, where before it counted the held beat as a unit's first and hung.
-* An invalidation of a block that the engine does not hold no longer clears STATUS.IDLE, which made a
-  self-test start on an idle engine be refused.
-* pready, pslverr and prdata change only at pclk edges. The APB slave sees every core reset through a
-  synchronizer on pclk, and an access that meets a core reset ends with pslverr and is not executed after
-  it (interface description, APB3, for the rule by pclk edges). The response now waits two pclk edges
-  before pready, which makes every access 40 ns longer.
-* A heap insert taken in a cycle in which a pop could start goes first; it used to be sunk from the root
-  under the pop, which the testbench's sibling-order model does not accept.
-* Each fault has a test in `make engine-cases`, which fails on the RTL of release 2.2 (`make
-  engine-cases-before`, 12 of 12 runs caught). `make engine-cases-negative` catches two APB mutants that
-  the sign-off's draw left alive.
-* Layout: the group map's west edge lies on a gcell line, the south pins are 0.69 um apart, and repair now
-  works to the memories' sign-off late factor of 2.90, with no gcell edge over before detailed routing.
+* After power-up or a core reset the return port dropped every beat numbered other than 0 where a unit's
+  first beat was due, until the first beat numbered 0. That also dropped the first unit returned for a new
+  read when its beat 0 was misnumbered, and its tag then stayed in use, it got no failed record and the
+  engine could not drain until the next core reset. The dropping now also ends when the engine's first
+  read descriptor or bitmap fetch after the reset is taken, so every unit for which a read is out is framed,
+  looked up and judged (interface description, Decoder return and Reset of one domain alone).
+* `make engine-cases` has a test of the first unit after power-up and after a core reset with beat 0
+  misnumbered, which fails on the RTL of release 2.3 (`make engine-cases-before-framing`, 4 of 4 runs
+  caught). The cases of a unit cut by a core reset pass as before.
+* Layout: a fresh layout of the mended RTL left three gcell edges over before detailed routing (run
+  c0-17a). C0 is now placed and routed from the RTL without the mend (`flow/framing_mend.patch` taken out,
+  checked to be c0-16's RTL), which rebuilds c0-16 byte for byte, and `flow/scripts/framing_eco.tcl` puts
+  the mend into the routed layout ahead of the repair of the routed layout: an a211o in place of an OR2, five
+  nets routed again. Every figure stated before holds: 259.9 cycles a unit, 8 cycles to the next victim,
+  4.576 ns on the heap compare, 74.0 mW, and the APB table, whose logic is untouched.
 
 Items that stay open:
 
@@ -99,10 +94,17 @@ Items that stay open:
 
 Weaknesses found on the way and not closed:
 
-* The routing margin is thin. With the RTL of this release, 15 of the 17 layouts tried left one to 17
-  gcell edges a track over before detailed routing, at places that moved from run to run (runs c0-16a to
-  c0-16q), and the mouth beside the group map carries 884 nets against the floorplan check's limit of 912.
-  A change of the RTL may need another layout trial.
+* The routing margin around the group map is thin. 16 of the 18 layouts of the last two RTLs left one to
+  17 gcell edges a track over before detailed routing, at places that moved from run to run (runs c0-16a
+  to c0-16q and c0-17a), and the mouth beside the group map carries 884 nets against the floorplan check's
+  limit of 912. C0's layout is c0-16's with an ECO, so a further change of the RTL needs another ECO or
+  layout trials.
+* CI stops at the clock tree of the layout base, so the framing ECO is checked only by `make final` (it
+  stops on an unrouted net, a router violation or an antenna fault) and by the whole sign-off, whose
+  equivalence check holds the final netlist to the mended RTL.
+* The first unit after a reset is tested with a misnumbered beat 0 only. A misnumbered later beat, a
+  decode failure or a CRC error on that unit are not, and neither are the remains of a cut unit arriving
+  after the engine's first descriptor, which the controller's flush rules out.
 * No ATPG was run. The capture test shows one state a gate, and only stuck-at-0 on the port enable pins of
   the gates' ORs. A slow transition on that branch escapes every test, since capture runs at the shift
   clock and the self-test holds the gates open. The gate pin beyond the observation register held at 1
@@ -135,8 +137,10 @@ ci-2.3b).
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
 where that commit's own `make signoff` builds A0, B0 by its ECO scripts, both sign-offs and their own
-checks). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` and `views`;
-`make power-breakdown` divides a sign-off run's power by group. `build/` may be a link to a folder
+checks). Single stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` and `views`.
+`make synth` synthesizes the RTL, which sign-off reads, and the layout stages start from the layout base
+(the RTL without `flow/framing_mend.patch`, synthesized apart). `make eco` adds the framing mend to the
+routed layout and repairs it. `make power-breakdown` divides a sign-off run's power by group. `build/` may be a link to a folder
 elsewhere.
 
 The project needs these installed tools:
@@ -153,7 +157,7 @@ The project needs these installed tools:
 | `rtl/` | Verilog of C0, one module per file |
 | `model/`, `tb/` | reference model and testbench (locked), the C0 bench build, and the own benches of the memory clocks, the gate fault classes, the port-1 self-test, the issuer's tag lookup and the engine cases |
 | `constraints/` | SDC by mode, and the flow's set |
-| `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare and repair scripts |
+| `flow/` | flow settings, the floorplan, pin, power-grid, scan, spare and repair scripts, and the return framing ECO with the patch that gives the layout base |
 | `checks/` | the project's own checks: floorplan, spares, clock report, congestion, scan shift and reset simulations, gate enable observation and scan capture, views, power-grid current density, memory derates, power breakdown, the mutant proof |
 | `tests/cases/` | generators of the bad inputs that the own checks are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
