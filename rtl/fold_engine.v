@@ -499,7 +499,7 @@ module fold_engine #(
     .rst_n               (core_rst_n),
     .test_enable         (scan_en),
     .hold                (hold),
-    .read_taken          (rdesc_valid && rdesc_ready),
+    .read_taken          (rdesc_valid && rdesc_ready && !rdesc_data[33]),
     .ret_valid           (ret_valid),
     .ret_ready           (ret_ready),
     .ret_data            (ret_data),

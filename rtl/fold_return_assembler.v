@@ -5,7 +5,7 @@
 // and waits for the destination, which takes the two slots in turn and releases them when it is done.
 // After a core reset the decoder can still be part way through a unit, so beats numbered other than 0
 // are accepted and dropped where a unit's first beat is due, until the first beat numbered 0 or the
-// first read descriptor taken after the reset, whichever comes first. From then on units are framed.
+// first unit read taken after the reset, whichever comes first. From then on units are framed.
 `default_nettype none
 
 module fold_return_assembler (
@@ -68,8 +68,8 @@ module fold_return_assembler (
     end
   end
 
-  // A unit cut by the reset can only come back before the engine's first read after it, because the
-  // controller flushes the engine's reads before firmware starts a fold.
+  // Firmware starts a fold only after the controller has flushed the engine's reads, so no remains of
+  // a cut unit are due after the first unit read that the controller takes.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       framed <= 1'b0;
