@@ -154,33 +154,57 @@ engine-cases-before-framing:
 # Mutants
 # The sign-off's mutation check left two APB slave mutants alive, which the locked bench cannot reach:
 # the error branch of a refused access taken out of the response registers, and the synchronized armed
-# line inverted. Each copy of the RTL carries one of them as an edit, and the APB test must fail on it
-# with an error of its own. An edit that matches no line stops the target. A third survivor, psel stuck at
-# 1 in access_end, is the same logic for every APB3 master, since penable is high only with psel.
+# line inverted. A third survivor, psel stuck at 1 in access_end, is the same logic for every APB3 master,
+# since penable is high only with psel. The framing mutants move the point at which the return port stops
+# dropping beats after a core reset: any descriptor taken (the RTL of ae4d559), a unit read offered, a
+# bitmap fetch taken, no descriptor at all (release 2.3), a beat numbered 0 no longer counting, and a beat
+# taken with the first unit read framed already. The first three differ from the design only when the
+# remains of a cut unit arrive after FOLD_ENABLE, which the controller's flush rules out, so the framing
+# test drives such remains on purpose.
 engine_cases_mutant_refuse := s/^    end else if (refuse) begin$$/    end else if (1'b0) begin/
 engine_cases_mutant_armed := s/^    .data_out (armed_seen)$$/    .data_out (armed_seen_inverted)/; s/^  wire       armed_seen;$$/  wire       armed_seen_inverted;\n  wire       armed_seen = !armed_seen_inverted;/
 
+engine_cases_read_taken := ^    \.read_taken          (rdesc_valid && rdesc_ready && !rdesc_data\[33\]),$$
+engine_cases_mutant_any_descriptor := s/$(engine_cases_read_taken)/    .read_taken          (rdesc_valid \&\& rdesc_ready),/
+engine_cases_mutant_read_offered := s/$(engine_cases_read_taken)/    .read_taken          (rdesc_valid \&\& !rdesc_data[33]),/
+engine_cases_mutant_fetch_taken := s/$(engine_cases_read_taken)/    .read_taken          (rdesc_valid \&\& rdesc_ready \&\& rdesc_data[33]),/
+engine_cases_mutant_no_descriptor := s/$(engine_cases_read_taken)/    .read_taken          (1'b0),/
+engine_cases_mutant_no_beat_zero := s/^    else if (taken || read_taken)$$/    else if (read_taken)/
+engine_cases_mutant_same_edge := s/^  wire stray = accept && fill_beat == 8'd0 && !framed && ret_hdr\[14:7\] != 8'd0;$$/  wire stray = accept \&\& fill_beat == 8'd0 \&\& !framed \&\& !read_taken \&\& ret_hdr[14:7] != 8'd0;/
+
+# $(call engine_cases_mutant,NAME,FILE,TEST) runs TEST at OUTSTANDING 40 on a copy of the RTL with the
+# edit engine_cases_mutant_NAME in FILE, and adds to missed unless the run ends with the bench's FAIL
+# line. An edit that matches no line stops the target.
+define engine_cases_mutant
+folder=$(ENGINE_CASES)/mutant_$(1); \
+runs=$$((runs + 1)); \
+rm -rf $$folder && mkdir -p $$folder/rtl && cp $(RTL) $$folder/rtl/; \
+sed -i -e "$(engine_cases_mutant_$(1))" $$folder/rtl/$(2); \
+if cmp -s rtl/$(2) $$folder/rtl/$(2); then \
+  echo "mutant $(1): the edit does not change $(2)"; exit 1; \
+fi; \
+$(call OWN_BENCH_SIM,$(ENGINE_CASES_TOP)) -DENGINE_CASES_OUTSTANDING=40 \
+  $(addprefix $$folder/rtl/,$(notdir $(RTL))) $(ENGINE_CASES_BENCH) +test=$(3) 2>&1 \
+  | $(ENGINE_CASES_QUIET) > $$folder/run.log || true; \
+cases=$$(grep -m1 '^ENGINE CASES FIGURE [a-z_]* failing_cases ' $$folder/run.log | sed 's/^.* failing_cases //' || true); \
+if grep -q '^ENGINE CASES FAIL:' $$folder/run.log; then \
+  echo "mutant $(1): caught by $(3)$${cases:+ in $$cases}, $$(grep -m1 '^ENGINE CASES ERROR' $$folder/run.log | cut -c1-160)"; \
+else \
+  echo "mutant $(1): MISSED by $(3) ($$folder/run.log)"; missed=$$((missed + 1)); \
+fi;
+endef
+
 .PHONY: engine-cases-negative
 engine-cases-negative:
-	@missed=0; \
-	for mutant in refuse armed; do \
-	  folder=$(ENGINE_CASES)/mutant_$$mutant; \
-	  rm -rf $$folder && mkdir -p $$folder/rtl && cp $(RTL) $$folder/rtl/; \
-	  case $$mutant in \
-	    refuse) sed -i -e "$(engine_cases_mutant_refuse)" $$folder/rtl/fold_apb_slave.v ;; \
-	    armed) sed -i -e "$(engine_cases_mutant_armed)" $$folder/rtl/fold_apb_slave.v ;; \
-	  esac; \
-	  if cmp -s rtl/fold_apb_slave.v $$folder/rtl/fold_apb_slave.v; then \
-	    echo "mutant $$mutant: the edit does not change fold_apb_slave.v"; exit 1; \
-	  fi; \
-	  $(call OWN_BENCH_SIM,$(ENGINE_CASES_TOP)) -DENGINE_CASES_OUTSTANDING=40 \
-	    $(addprefix $$folder/rtl/,$(notdir $(RTL))) $(ENGINE_CASES_BENCH) +test=apb_core_reset 2>&1 \
-	    | $(ENGINE_CASES_QUIET) > $$folder/run.log || true; \
-	  if grep -q '^ENGINE CASES FAIL:' $$folder/run.log; then \
-	    echo "mutant $$mutant: caught, $$(grep -m1 '^ENGINE CASES ERROR' $$folder/run.log | cut -c1-160)"; \
-	  else \
-	    echo "mutant $$mutant: MISSED ($$folder/run.log)"; missed=$$((missed + 1)); \
-	  fi; \
-	done; \
-	echo "engine cases mutants: 2 runs, $$missed missed"; \
+	@runs=0; \
+	missed=0; \
+	$(call engine_cases_mutant,refuse,fold_apb_slave.v,apb_core_reset) \
+	$(call engine_cases_mutant,armed,fold_apb_slave.v,apb_core_reset) \
+	$(call engine_cases_mutant,any_descriptor,fold_engine.v,first_unit_framing) \
+	$(call engine_cases_mutant,read_offered,fold_engine.v,first_unit_framing) \
+	$(call engine_cases_mutant,fetch_taken,fold_engine.v,first_unit_framing) \
+	$(call engine_cases_mutant,no_descriptor,fold_engine.v,first_unit_framing) \
+	$(call engine_cases_mutant,no_beat_zero,fold_return_assembler.v,first_unit_framing) \
+	$(call engine_cases_mutant,same_edge,fold_return_assembler.v,first_unit_framing) \
+	echo "engine cases mutants: $$runs runs, $$missed missed"; \
 	test $$missed -eq 0

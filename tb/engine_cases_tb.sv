@@ -685,6 +685,9 @@ module engine_cases_tb;
   bit cut_done = 1'b0;
   longint cut_fall_edge = 0;
 
+  // Beats sent by a case itself, while the decoder holds its own units back
+  bit strays_sending = 1'b0;
+
   // Beat 0 of one unit can carry a wrong beat number
   bit        misnumber_armed = 1'b0;
   int        misnumber_unit = 0;
@@ -747,7 +750,7 @@ module engine_cases_tb;
     forever begin
       @(posedge clk);
       #1;
-      if (rst_n !== 1'b1 || read_queue.size() == 0 || edge_count < read_queue[0].due_edge)
+      if (rst_n !== 1'b1 || strays_sending || read_queue.size() == 0 || edge_count < read_queue[0].due_edge)
         continue;
       read = read_queue.pop_front();
       send_unit(read);
@@ -1289,23 +1292,65 @@ module engine_cases_tb;
   endtask
 
   // First unit framing
-  // The first unit returned after power-up or after a core reset has a wrong number on beat 0. It
-  // must fail as any other misnumbered unit, free its tag and let the engine drain.
-  task automatic framing_fold(input bit [12:0] block, input int first_unit);
-    longint start;
+  // After power-up or a core reset the engine drops beats not numbered 0 where a unit's first beat is
+  // due, until a beat numbered 0 or the first unit read is taken. A first unit with a wrong number on
+  // beat 0 must then fail as any other misnumbered unit, free its tag and let the engine drain.
+  int    framing_errors_before = 0;
+  string framing_failing = "";
+
+  function automatic void framing_start(input string name, input string text);
+    note($sformatf("case %s: %s", name, text));
+    framing_errors_before = errors;
+  endfunction
+
+  function automatic void framing_done(input string name);
+    rdesc_ready = 1'b1;
+    misnumber_armed = 1'b0;
+    note($sformatf("case %s done, %0d errors", name, errors - framing_errors_before));
+    if (errors != framing_errors_before) begin
+      if (framing_failing != "")
+        framing_failing = {framing_failing, " "};
+      framing_failing = {framing_failing, name};
+    end
+  endfunction
+
+  task automatic framing_victim(input bit [12:0] block, input int first_unit);
     for (int index = 0; index < 5; index++)
       set_unit(block, first_unit + 4000 * index);
     bitmap_latency = 20;
     latency_low = 5;
     latency_high = 20;
     insert_candidate(5, block);
-    apb_write(REG_CONTROL, 32'd1);
+  endtask
+
+  task automatic framing_wait(input bit [12:0] block);
+    longint start;
     start = edge_count;
     while (copied_count + failed_count < 5 && edge_count < start + 20000)
       wait_cycles(20);
     if (copied_count + failed_count < 5)
       fail($sformatf("%0d units copied and %0d failed of the five of block %h", copied_count, failed_count, block));
   endtask
+
+  task automatic framing_fold(input bit [12:0] block, input int first_unit);
+    framing_victim(block, first_unit);
+    apb_write(REG_CONTROL, 32'd1);
+    framing_wait(block);
+  endtask
+
+  function automatic void misnumber_next_unit(input int number);
+    misnumber_unit = units_started;
+    misnumber_value = number;
+    misnumber_sent = 1'b0;
+    misnumber_armed = 1'b1;
+  endfunction
+
+  function automatic void check_misnumber_sent(input string name);
+    if (!misnumber_sent) begin
+      misnumber_armed = 1'b0;
+      fail($sformatf("case %s: the decoder never sent the misnumbered beat", name));
+    end
+  endfunction
 
   task automatic self_test_after_drain(input string where);
     bit [31:0] status;
@@ -1330,12 +1375,44 @@ module engine_cases_tb;
     wordlines.delete();
   endtask
 
-  task automatic first_unit_framing_case(input string name, input int number, input bit after_reset,
-                                         input int index);
+  // Outcome of one fold of five units and one group
+  task automatic framing_outcome(input string name, input int copies, input int failures, input int unknowns);
     bit [31:0] status;
     bit [31:0] registers [4];
     bit [95:0] record;
-    note($sformatf("case %s: beat 0 of the first unit numbered %0d", name, number));
+    wait_idle(10000, status);
+    apb_read(REG_COPIED_UNITS, registers[0]);
+    apb_read(REG_FAILED_UNITS, registers[1]);
+    apb_read(REG_UNKNOWN_TAG_UNITS, registers[2]);
+    apb_read(REG_TAGS_OUT, registers[3]);
+    figure($sformatf("%s_registers", name),
+           $sformatf("COPIED_UNITS %0d FAILED_UNITS %0d UNKNOWN_TAG_UNITS %0d TAGS_OUT %0d STATUS %h padding %0d",
+                     registers[0], registers[1], registers[2], registers[3], status, pad_count));
+    if (registers[0] !== 32'(copies) || registers[1] !== 32'(failures) || registers[2] !== 32'(unknowns) ||
+        registers[3] !== 32'd0)
+      fail($sformatf("case %s: COPIED_UNITS %0d, FAILED_UNITS %0d, UNKNOWN_TAG_UNITS %0d, TAGS_OUT %0d; %0d, %0d, %0d, 0 expected",
+                     name, registers[0], registers[1], registers[2], registers[3], copies, failures, unknowns));
+    if (copied_count != copies || pad_count != 16 - copies)
+      fail($sformatf("case %s: %0d units and %0d padding units sent, %0d and %0d expected", name, copied_count,
+                     pad_count, copies, 16 - copies));
+    check_counters($sformatf("case %s", name));
+
+    // Failed record of the misnumbered unit
+    if (failed_records.size() != failures) begin
+      fail($sformatf("case %s: %0d failed map-update records, %0d expected", name, failed_records.size(), failures));
+    end else if (failures == 1) begin
+      record = failed_records[0];
+      if (record[26:0] !== misnumbered_location || record[27] !== 1'b1)
+        fail($sformatf("case %s: failed record %h, unit %h expected", name, record, misnumbered_location));
+    end
+
+    self_test_after_drain($sformatf("case %s", name));
+  endtask
+
+  task automatic first_unit_framing_case(input string name, input int number, input bit after_reset,
+                                         input int index);
+    bit [31:0] status;
+    framing_start(name, $sformatf("beat 0 of the first unit numbered %0d", number));
     if (after_reset) begin
       prepare(1);
       framing_fold(block_id(0, 'h800 + index), 20 + index);
@@ -1352,15 +1429,9 @@ module engine_cases_tb;
       push_wordlines(1);
     end
 
-    misnumber_unit = units_started;
-    misnumber_value = number;
-    misnumber_sent = 1'b0;
-    misnumber_armed = 1'b1;
+    misnumber_next_unit(number);
     framing_fold(block_id(1, 'h800 + index), 30 + index);
-    if (!misnumber_sent) begin
-      misnumber_armed = 1'b0;
-      fail($sformatf("case %s: the decoder never sent the misnumbered beat", name));
-    end
+    check_misnumber_sent(name);
 
     // The freed tag is the lowest, so the second read takes it again.
     if (read_log.size() < 2 || first_beats.size() == 0) begin
@@ -1377,33 +1448,294 @@ module engine_cases_tb;
                        read_log[1].tag, read_log[0].tag));
     end
 
-    wait_idle(10000, status);
-    apb_read(REG_COPIED_UNITS, registers[0]);
-    apb_read(REG_FAILED_UNITS, registers[1]);
-    apb_read(REG_UNKNOWN_TAG_UNITS, registers[2]);
-    apb_read(REG_TAGS_OUT, registers[3]);
-    figure($sformatf("%s_registers", name),
-           $sformatf("COPIED_UNITS %0d FAILED_UNITS %0d UNKNOWN_TAG_UNITS %0d TAGS_OUT %0d STATUS %h padding %0d",
-                     registers[0], registers[1], registers[2], registers[3], status, pad_count));
-    if (registers[0] !== 32'd4 || registers[1] !== 32'd1 || registers[2] !== 32'd0 || registers[3] !== 32'd0)
-      fail($sformatf("case %s: COPIED_UNITS %0d, FAILED_UNITS %0d, UNKNOWN_TAG_UNITS %0d, TAGS_OUT %0d; 4, 1, 0, 0 expected",
-                     name, registers[0], registers[1], registers[2], registers[3]));
-    if (copied_count != 4 || pad_count != 12)
-      fail($sformatf("case %s: %0d units and %0d padding units sent, 4 and 12 expected", name, copied_count,
-                     pad_count));
-    check_counters($sformatf("case %s", name));
+    framing_outcome(name, 4, 1, 0);
+    framing_done(name);
+  endtask
 
-    // Failed record of the misnumbered unit
-    if (failed_records.size() != 1) begin
-      fail($sformatf("case %s: %0d failed map-update records, 1 expected", name, failed_records.size()));
-    end else begin
-      record = failed_records[0];
-      if (record[26:0] !== misnumbered_location || record[27] !== 1'b1)
-        fail($sformatf("case %s: failed record %h, unit %h expected", name, record, misnumbered_location));
+  // Beats that no read of the fold asked for
+  // The model ignores RETURN_FRAGMENT beats, the remains of a cut unit, and counts a RETURN_UNKNOWN
+  // unit in UNKNOWN_TAG_UNITS.
+  function automatic void offer_stray(input bit [5:0] tag, input int beat, input int number);
+    ret_valid = 1'b1;
+    ret_data = unit_beat(27'(tag), beat);
+    ret_hdr = {32'd0, 17'd0, 8'(number), 1'b0, tag};
+  endfunction
+
+  task automatic wait_stray_taken(output bit taken);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!ret_taken && waited < 2000);
+    taken = ret_taken;
+  endtask
+
+  task automatic send_strays(input int kind, input bit [5:0] tag, input int first, input int last,
+                             input int first_number, input int gap, output longint first_edge,
+                             output longint last_edge);
+    bit taken;
+    strays_sending = 1'b1;
+    return_kind = kind;
+    first_edge = -1;
+    last_edge = -1;
+    for (int beat = first; beat <= last; beat++) begin
+      offer_stray(tag, beat, (beat == first && first_number >= 0) ? first_number : beat);
+      wait_stray_taken(taken);
+      ret_valid = 1'b0;
+      if (!taken) begin
+        fail($sformatf("beat %0d on tag %0d never taken", beat, tag));
+        break;
+      end
+      if (beat == first)
+        first_edge = edge_count;
+      last_edge = edge_count;
+      if (gap > 0 && beat < last)
+        wait_cycles(gap);
+    end
+    return_kind = RETURN_NORMAL;
+    strays_sending = 1'b0;
+  endtask
+
+  task automatic check_unknown_units(input string name, input string after, input int expected);
+    bit [31:0] unknown;
+    wait_cycles(4);
+    apb_read(REG_UNKNOWN_TAG_UNITS, unknown);
+    if (unknown !== 32'(expected))
+      fail($sformatf("case %s: UNKNOWN_TAG_UNITS %0d after the %s, %0d expected", name, unknown, after, expected));
+  endtask
+
+  task automatic wait_descriptor(input string name, input bit kind);
+    longint start;
+    start = edge_count;
+    while (!(rdesc_valid === 1'b1 && rdesc_data[33] === kind) && edge_count < start + 5000)
+      wait_cycles(1);
+    if (!(rdesc_valid === 1'b1 && rdesc_data[33] === kind))
+      fail($sformatf("case %s: no %s offered", name, kind ? "bitmap fetch" : "unit read"));
+  endtask
+
+  task automatic wait_fetch_taken(input string name);
+    longint start;
+    start = edge_count;
+    while (fetch_log.size() == 0 && edge_count < start + 5000)
+      wait_cycles(1);
+    if (fetch_log.size() == 0)
+      fail($sformatf("case %s: no bitmap fetch taken", name));
+  endtask
+
+  // Units that were out at the reset come back whole before the fold. The first has beat 0 numbered
+  // 9, so none of its beats starts a unit. The others are framed from their beat 0, whatever its
+  // number, and dropped on tags that are not in use.
+  task automatic framing_whole_units(input string name, input int index);
+    longint first_edge;
+    longint last_edge;
+    framing_start(name, "whole units from before the reset, then a fold");
+    prepare(1);
+
+    // Returns before FOLD_ENABLE
+    send_strays(RETURN_FRAGMENT, 6'd2, 0, 255, 9, 0, first_edge, last_edge);
+    check_unknown_units(name, "unit with beat 0 numbered 9", 0);
+    send_strays(RETURN_UNKNOWN, 6'd3, 0, 255, -1, 0, first_edge, last_edge);
+    check_unknown_units(name, "unit on tag 3", 1);
+    send_strays(RETURN_UNKNOWN, 6'd4, 0, 255, 7, 0, first_edge, last_edge);
+    check_unknown_units(name, "unit on tag 4 with beat 0 numbered 7", 2);
+    send_strays(RETURN_UNKNOWN, 6'd45, 0, 255, -1, 0, first_edge, last_edge);
+    check_unknown_units(name, "unit on tag 45", 3);
+
+    framing_fold(block_id(0, 'h800 + index), 40 + index);
+    framing_outcome(name, 5, 0, 3);
+    framing_done(name);
+  endtask
+
+  task automatic framing_remains_before_fold(input string name, input int index);
+    longint first_edge;
+    longint last_edge;
+    framing_start(name, "remains 100 to 255, then beat 0 of the first unit numbered 3");
+    prepare(1);
+    send_strays(RETURN_FRAGMENT, 6'd9, 100, 255, -1, 0, first_edge, last_edge);
+
+    misnumber_next_unit(3);
+    framing_fold(block_id(1, 'h800 + index), 40 + index);
+    check_misnumber_sent(name);
+    framing_outcome(name, 4, 1, 0);
+    framing_done(name);
+  endtask
+
+  // Remains after FOLD_ENABLE
+  // The controller's flush rules these out. The cases pin the point at which the engine stops
+  // dropping them, which is the first unit read taken and never a bitmap fetch.
+  task automatic framing_remains_across_fetch(input string name, input int index);
+    bit [12:0] block;
+    longint    first_edge;
+    longint    last_edge;
+    int        reads;
+    framing_start(name, "remains 100 to 255 one beat every three cycles, across the bitmap fetch");
+    prepare(1);
+    block = block_id(1, 'h800 + index);
+    framing_victim(block, 40 + index);
+
+    // FOLD_ENABLE and the remains together
+    fork
+      apb_write(REG_CONTROL, 32'd1);
+      begin
+        wait_cycles(2);
+        send_strays(RETURN_FRAGMENT, 6'd9, 100, 255, -1, 2, first_edge, last_edge);
+        reads = read_log.size();
+      end
+    join
+    note($sformatf("case %s: remains taken from edge %0d to %0d, fetch taken at edge %0d", name, first_edge,
+                   last_edge, fetch_log.size() > 0 ? fetch_log[0].taken_edge : -1));
+    if (fetch_log.size() == 0 || fetch_log[0].taken_edge <= first_edge || fetch_log[0].taken_edge >= last_edge ||
+        reads != 0)
+      fail($sformatf("case %s: the fetch must be taken while the remains arrive, and no unit read before their end (%0d reads)",
+                     name, reads));
+
+    framing_wait(block);
+    framing_outcome(name, 5, 0, 0);
+    framing_done(name);
+  endtask
+
+  task automatic framing_remains_while_fetch_waits(input string name, input int index);
+    bit [12:0] block;
+    longint    first_edge;
+    longint    last_edge;
+    framing_start(name, "remains 200 to 255 while the bitmap fetch waits for rdesc_ready");
+    prepare(1);
+    block = block_id(1, 'h800 + index);
+    framing_victim(block, 40 + index);
+    rdesc_ready = 1'b0;
+    apb_write(REG_CONTROL, 32'd1);
+    wait_descriptor(name, 1'b1);
+
+    // Remains while the fetch waits
+    wait_cycles(2);
+    send_strays(RETURN_FRAGMENT, 6'd9, 200, 255, -1, 0, first_edge, last_edge);
+    wait_cycles(5);
+    rdesc_ready = 1'b1;
+
+    framing_wait(block);
+    framing_outcome(name, 5, 0, 0);
+    framing_done(name);
+  endtask
+
+  // The bitmap fetch waits for rdesc_ready, which rises as the first beat of the remains is offered,
+  // so that both are taken at one edge. Any later beats follow one to an edge.
+  task automatic framing_beats_at_fetch(input string name, input int index, input int first);
+    bit [12:0] block;
+    bit        taken;
+    longint    take_edge;
+    longint    first_edge;
+    longint    last_edge;
+    framing_start(name, $sformatf("beats %0d to 255 of the remains, beat %0d taken with the bitmap fetch", first, first));
+    prepare(1);
+    block = block_id(1, 'h800 + index);
+    framing_victim(block, 40 + index);
+    rdesc_ready = 1'b0;
+    apb_write(REG_CONTROL, 32'd1);
+    wait_descriptor(name, 1'b1);
+    wait_cycles(3);
+
+    // Beat and fetch at one edge
+    if (ret_ready !== 1'b1)
+      fail($sformatf("case %s: ret_ready low with both slots free", name));
+    strays_sending = 1'b1;
+    return_kind = RETURN_FRAGMENT;
+    offer_stray(6'd9, first, first);
+    rdesc_ready = 1'b1;
+    wait_stray_taken(taken);
+    take_edge = edge_count;
+    ret_valid = 1'b0;
+    return_kind = RETURN_NORMAL;
+    strays_sending = 1'b0;
+    if (!taken || fetch_log.size() != 1 || fetch_log[0].taken_edge != take_edge)
+      fail($sformatf("case %s: beat %0d and the bitmap fetch not taken at one edge", name, first));
+
+    // Rest of the remains
+    if (first < 255) begin
+      send_strays(RETURN_FRAGMENT, 6'd9, first + 1, 255, -1, 0, first_edge, last_edge);
+      if (first_edge != take_edge + 1)
+        fail($sformatf("case %s: beat %0d taken %0d edges after the fetch, 1 expected", name, first + 1,
+                       first_edge - take_edge));
     end
 
-    self_test_after_drain($sformatf("case %s", name));
-    note($sformatf("case %s done, %0d errors so far", name, errors));
+    framing_wait(block);
+    framing_outcome(name, 5, 0, 0);
+    framing_done(name);
+  endtask
+
+  task automatic framing_remains_while_read_waits(input string name, input int index);
+    bit [12:0] block;
+    longint    first_edge;
+    longint    last_edge;
+    framing_start(name, "remains 100 to 255 while the first unit read waits for rdesc_ready");
+    prepare(1);
+    block = block_id(1, 'h800 + index);
+    framing_victim(block, 40 + index);
+    apb_write(REG_CONTROL, 32'd1);
+    wait_fetch_taken(name);
+    rdesc_ready = 1'b0;
+    wait_descriptor(name, 1'b0);
+
+    // Remains while the read waits
+    wait_cycles(3);
+    send_strays(RETURN_FRAGMENT, 6'd9, 100, 255, -1, 0, first_edge, last_edge);
+    wait_cycles(3);
+    rdesc_ready = 1'b1;
+
+    framing_wait(block);
+    framing_outcome(name, 5, 0, 0);
+    framing_done(name);
+  endtask
+
+  // Beat 255 of the remains is taken at the edge that takes the first unit read, and beat 0 of that
+  // read, numbered 3, at the next edge. The decoder is held back and the case sends the unit itself.
+  task automatic framing_beat_at_read(input string name, input int index);
+    bit [12:0] block;
+    bit        taken;
+    longint    take_edge;
+    read_t     read;
+    framing_start(name, "beat 255 taken with the first unit read, whose beat 0 numbered 3 follows at once");
+    prepare(1);
+    block = block_id(1, 'h800 + index);
+    framing_victim(block, 40 + index);
+    apb_write(REG_CONTROL, 32'd1);
+    wait_fetch_taken(name);
+    rdesc_ready = 1'b0;
+    wait_descriptor(name, 1'b0);
+    wait_cycles(3);
+
+    // Beat 255 and the read at one edge
+    if (ret_ready !== 1'b1)
+      fail($sformatf("case %s: ret_ready low with both slots free", name));
+    strays_sending = 1'b1;
+    return_kind = RETURN_FRAGMENT;
+    offer_stray(6'd9, 255, 255);
+    rdesc_ready = 1'b1;
+    wait_stray_taken(taken);
+    take_edge = edge_count;
+    ret_valid = 1'b0;
+    return_kind = RETURN_NORMAL;
+    if (!taken || read_log.size() != 1 || read_log[0].taken_edge != take_edge || read_queue.size() != 1) begin
+      fail($sformatf("case %s: beat 255 and the first unit read not taken at one edge", name));
+      strays_sending = 1'b0;
+      framing_done(name);
+      return;
+    end
+
+    // First unit from the next edge on
+    read = read_queue.pop_front();
+    misnumber_next_unit(3);
+    send_unit(read);
+    units_started++;
+    strays_sending = 1'b0;
+    check_misnumber_sent(name);
+    if (first_beats.size() == 0 || first_beats[0].edge_taken != take_edge + 1)
+      fail($sformatf("case %s: beat 0 of the first unit not taken at the edge after the read", name));
+
+    framing_wait(block);
+    framing_outcome(name, 4, 1, 0);
+    framing_done(name);
   endtask
 
   // Power-up comes first, with no core reset since the bench released rst_n.
@@ -1413,6 +1745,17 @@ module engine_cases_tb;
     first_unit_framing_case("reset_beat_255", 255, 1'b1, 2);
     first_unit_framing_case("reset_beat_128", 128, 1'b1, 3);
     first_unit_framing_case("reset_beat_2", 2, 1'b1, 4);
+    framing_whole_units("whole_units_before_fold", 5);
+    framing_remains_before_fold("remains_then_beat_3", 6);
+    framing_remains_across_fetch("remains_across_fetch", 7);
+    framing_beats_at_fetch("beat_255_at_fetch", 8, 255);
+    framing_beats_at_fetch("beats_254_255_at_fetch", 9, 254);
+    framing_remains_while_fetch_waits("remains_while_fetch_waits", 10);
+    framing_remains_while_read_waits("remains_while_read_waits", 11);
+    framing_beat_at_read("beat_255_at_read", 12);
+    if (framing_failing == "")
+      framing_failing = "none";
+    figure("failing_cases", framing_failing);
   endtask
 
   // Idle under invalidations
