@@ -30,7 +30,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth kit floorplan place cts route eco final views early equiv-synth equiv-place ci clean FORCE
+.PHONY: all synth kit floorplan place cts route eco final views early equiv-synth equiv-place equiv-final ci clean FORCE
 all: place
 
 # Run-time copies of the memory views
@@ -363,15 +363,18 @@ views: views-c0
 # Checks
 # The early run reads the database after the clock tree, because the channel rows and their taps are out
 # while cells are placed.
-early: $(CTS_DEF) $(C0)/design.json
+early: $(CTS_DEF) $(SYNTH_NETLIST) $(C0)/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $(CTS_DEF) --out $(BUILD)/signoff/early
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/eq/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL)
 
-# The placed netlist is the layout base's, before the framing ECO.
+# The placed netlist is the layout base's, before the framing ECO, and the final netlist carries the ECO.
 equiv-place: $(PLACED_NETLIST) $(LAYOUT_BASE)/rtl.done
 	SCAN=1 $(EQUIV_RUN) $(BUILD)/eq/place $(PLACED_NETLIST) "" $(LAYOUT_RTL)
+
+equiv-final: $(FINAL_NETLIST)
+	SCAN=1 $(EQUIV_RUN) $(BUILD)/eq/final $(FINAL_NETLIST) "" $(RTL)
 
 # Own checks on the final layout and netlists
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -470,7 +473,7 @@ power-sources: $(FINAL_DEF) flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
 
 # C0 to GDS, its whole sign-off and the own checks, then release 1.2 from its own commit
-signoff: $(FINAL_DEF) power-sources $(C0)/design.json
+signoff: $(FINAL_DEF) $(SYNTH_NETLIST) power-sources $(C0)/design.json
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/fold_engine_c0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -479,8 +482,8 @@ signoff: $(FINAL_DEF) power-sources $(C0)/design.json
 
 # Continuous integration
 # Every step runs, and the run fails if any step failed.
-CI_STEPS := signoff-front engine-cases synth place cts equiv-place early floorplan-check
-AFTER_PLACE := cts equiv-place early floorplan-check
+CI_STEPS := signoff-front engine-cases synth place cts equiv-place early floorplan-check final equiv-final
+AFTER_PLACE := cts equiv-place early floorplan-check final equiv-final
 .PHONY: signoff-front floorplan-check
 signoff-front: $(C0)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_front
