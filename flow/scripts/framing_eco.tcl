@@ -201,7 +201,7 @@ global_route -start_incremental
 
 odb::dbInst_destroy $old_gate
 set unit_read_net [odb::dbNet_create $block eco_unit_read_taken]
-set and_gate [odb::dbInst_create $block $and_master eco_unit_read_taken]
+set and_gate [odb::dbInst_create $block $and_master eco_unit_read_and]
 set or_gate [odb::dbInst_create $block $or_master eco_framed_set]
 foreach {gate place} [list $and_gate $and_place $or_gate $or_place] {
   lassign $place distance x y orient
