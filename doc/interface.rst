@@ -335,10 +335,16 @@ Decoder return (south)
 A unit is returned as 256 beats, beat 0 first. Other units' beats never come between them, but the
 decoder may pause between beats. The CRC is the usual CRC-32 (polynomial 0x04C11DB7, reflected, initial
 value and final XOR 0xFFFFFFFF) over the bytes in order, beat 0 byte 0 first. A beat whose ``beat`` field
-is not the expected one marks the unit failed. The one exception is a first beat that comes after a core
-reset and before the engine's first descriptor after it, which Reset of one domain alone covers. From the
-first descriptor taken on, every unit is framed, looked up and judged, so a first unit whose beat 0 is
-misnumbered gets a failed record and frees its tag like any other.
+is not the expected one marks the unit failed.
+
+After power-up and after a core reset the port first drops what is left of a unit that the reset cut.
+Where a unit's first beat is due, each beat whose ``beat`` field is not 0 is accepted, dropped and counted
+nowhere, until a beat numbered 0 is accepted or the engine's first unit read is taken (``rdesc_valid`` and
+``rdesc_ready`` high with ``kind`` 0), whichever comes first. A beat accepted in the cycle of that take is
+still dropped, and bitmap fetches do not end the dropping. From then on every unit is framed, looked up and
+judged, so a first unit whose beat 0 is misnumbered gets a failed record and frees its tag like any other.
+The controller's flush (Reset of one domain alone) keeps the remains of a cut unit ahead of the first unit
+read. A beat 0 held across the reset starts a unit, so the decoder must then deliver the rest of it.
 
 At the first beat the engine looks up the tag. The unit is then handled by the first rule that applies:
 
@@ -714,15 +720,13 @@ Reset of one domain alone
      - Effect
    * - ``rst_n`` alone
      - Clears the whole core: heap count, victims, bitmap state, tag table, slots, open group, group map,
-       registers and counters. Folding is stopped. Returns that come back afterwards on any tag are
-       accepted and dropped as UNKNOWN_TAG_UNITS, late bitmap beats as BITMAP_DROPPED. The decoder can be
-       part way through a unit when the reset comes, and a source holds its beat across it, so until the
-       first beat numbered 0 or the first read descriptor or bitmap fetch taken (``rdesc_valid`` and
-       ``rdesc_ready`` high), whichever comes first, the engine accepts and drops each beat whose ``beat``
-       field is not 0, and counts it nowhere. From then on units are framed as usual. Because of the
-       flush below, no remains of a unit cut by the reset come after the engine's first descriptor. An APB access that meets the reset
-       ends as the APB3 section gives. The pass-through is not affected. Firmware writes FOLD_ENABLE only
-       after the controller has flushed every read and bitmap fetch that the engine sent before the reset.
+       registers and counters. Folding is stopped. Whole units from before the reset are accepted and
+       dropped as UNKNOWN_TAG_UNITS (uncounted if beat 0 is misnumbered and comes while remains are
+       dropped), late bitmap beats as BITMAP_DROPPED. The decoder can be
+       part way through a unit when the reset comes, and a source holds its beat across it. Decoder
+       return gives how the remains of that unit are dropped. An APB access that meets the reset ends as
+       the APB3 section gives. The pass-through is not affected. Firmware writes FOLD_ENABLE only after
+       the controller has flushed every read and bitmap fetch that the engine sent before the reset.
    * - ``presetn`` alone
      - Clears the APB slave and abandons an access in flight. Whether the core executes an access that was
        in flight is free. Core registers keep their values.
