@@ -753,3 +753,93 @@ assembler.
      - The row says both. The reset clears what such an access wrote.
      - Interface description, APB3; ``make engine-cases`` (CONTROL reads 0 after every swept reset)
 
+
+Release 2.4
+-----------
+
+Release 2.4 mends the return framing after a reset. Once the first mend (framing from any descriptor
+taken) was laid out by ECO as run c0-17, a fresh reviewer got the requirements and the change, ran the
+RTL with probes of its own in the engine cases bench, ran seven one-line mutants of the mend, and read
+the ECO script and layout. Rows G1 to G10 are its cases. The framing now starts at the first unit read
+taken, and the layout of that RTL is run c0-18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - G1
+     - The interface still gave the old end of the dropping, stated it twice, left open the beat taken in
+       the cycle of the descriptor, and counted every late whole unit in UNKNOWN_TAG_UNITS while a whole
+       unit with beat 0 misnumbered is dropped uncounted.
+     - medium
+     - Decoder return states the rule once, the cycle of the take included. Reset of one domain alone and
+       the specification refer to it.
+     - Interface description, Decoder return; ``first_unit_framing`` cases ``beat_255_at_read`` and
+       ``whole_units_before_fold``
+   * - G2
+     - Framing from any descriptor made the remains of a cut unit that arrive during the first bitmap
+       fetch frame as a unit and lose the fold (4 failed, IDLE never set), which release 2.3 had dropped.
+       The first descriptor after a reset is always a bitmap fetch, and returns come only for unit reads.
+     - medium
+     - Framing starts at the first unit read taken (``kind`` 0).
+     - ``first_unit_framing`` cases ``remains_across_fetch``, ``beat_255_at_fetch``,
+       ``beats_254_255_at_fetch``, ``remains_while_fetch_waits``, ``remains_while_read_waits``
+   * - G3
+     - The test passed five plausible wrong mends (descriptor offered, unit reads only, fetches only,
+       while FOLD_ENABLE is 1, the taken-beat term removed).
+     - medium
+     - Eight cases more, and ``make engine-cases-negative`` runs six framing mutants, all caught. Three of
+       them differ from the design only when remains arrive after FOLD_ENABLE, which the controller's
+       flush rules out, so the test drives such remains on purpose.
+     - ``make engine-cases-negative`` (8 runs, 0 missed)
+   * - G4
+     - CI proved no netlist equal to the RTL, since equiv-place now compares the base and CI stopped
+       before the ECO.
+     - medium
+     - CI runs ``make final`` and ``make equiv-final`` (final netlist against the RTL, scan_en low). Against
+       the base RTL the same check is not proved and fails.
+     - CI steps ``final`` and ``equiv-final``
+   * - G5
+     - The ECO script took a missing router report as clean, a net with any wire as routed, its own site
+       search as legal, and did not check that other nets kept their wires.
+     - medium
+     - It stops on a missing report, runs ``check_placement``, checks that the ready port's load is a
+       buffer and compares the wire of every other net before and after. Run on its own output it stops
+       (framed's D is an OR3). Connectivity of the changed nets beyond a wire is left to the sign-off's
+       routing and LVS checks.
+     - ``flow/scripts/framing_eco.tcl``; run c0-18
+   * - G6
+     - "Keeps c0-16's layout" did not hold for the final layout: two long nets ran south and the repair
+       of the routed layout reworked buffers elsewhere.
+     - medium
+     - The AND of the handshake stands among its drivers in the north, so one net runs south. The run
+       record gives the final layout's difference from c0-16.
+     - Runs c0-17 and c0-18
+   * - G7
+     - The base check hashes the RTL alone, not the constraints, settings or the base netlist.
+     - low
+     - Not changed. Built with the ECO left out, the base gives c0-16's final DEF and netlist byte for byte
+       (run c0-17), and a change of tools or settings would show in the sign-off's recorded figures.
+     - Run c0-17
+   * - G8
+     - A beat 0 held across a core reset and taken after it, with the rest of its unit never sent, leaves
+       the engine mid-unit for good (also on d18f997).
+     - low
+     - Stated as a rule: a held beat 0 starts a unit, whose other 255 beats must follow. No RTL change.
+     - Interface description, Decoder return; integration notes, Controller rules
+   * - G9
+     - A whole unit from before the reset on a tag that a new read has taken, with a good CRC, is copied
+       (also before the change).
+     - note
+     - The controller's flush rules it out, as before.
+     - Integration notes, Controller rules
+   * - G10
+     - The ECO script opened with a summary and had a procedure used once, and the RTL comment stated the
+       controller's flush as a fact of the block.
+     - low
+     - Rewritten.
+     - ``flow/scripts/framing_eco.tcl``, ``rtl/fold_return_assembler.v``
