@@ -12,8 +12,9 @@ this page.
 
 C0's layout is placed and routed from the RTL without the return framing mend, which gives release 2.3's
 layout (run c0-16) byte for byte, and ``flow/scripts/framing_eco.tcl`` then adds the mend to the routed
-layout: an a211o takes the place of the OR2 in front of the framed register, and only its five nets are
-routed again before the repair of the routed layout. A fresh placement of the mended RTL left three gcell
+layout: an and3b among the issuer's descriptor register and the ready port's buffer in the north forms
+the unit read taken, an or3 takes the place of the OR2 in front of the framed register in the south
+pocket, and only their seven nets are routed, before the repair of the routed layout. A fresh placement of the mended RTL left three gcell
 edges over in the south pocket (run c0-17a), for the reason given under Open items.
 
 Layout
@@ -859,7 +860,7 @@ Open items
 * In A0 and B0 the spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They
   cover samples of every row, and 19 of them stand at the heap compare for B0's tie-break. C0 needs no
   cluster, and its 69 groups are the proven least cover of every row at 148.5 um on 60 um windows of every
-  20th row, 2.31% of instances with every logic cell within 148.3 um of a group (runs c0-16 and c0-17).
+  20th row, 2.31% of instances with every logic cell within 148.3 um of a group (runs c0-16 to c0-18).
   Finer windows lower the proven floor only to 66 groups (2.2%), and about 2% would be 60 groups, which
   leaves rows out of reach, so a cover that also reaches the cells added after placement stays near 2.3%
   on this floorplan.

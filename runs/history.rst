@@ -295,14 +295,16 @@ Release 2.4
 Release 2.4 mends a fault of release 2.3's return framing. The framing dropped beats numbered other than 0
 where a first beat was due until the first beat numbered 0, to get rid of a unit that a core reset had cut,
 and so also dropped the first unit after power-up or any reset when its beat 0 was misnumbered. That
-unit's tag stayed in use, it got no failed record, and the engine could not drain. The framing now also
-starts with the engine's first descriptor taken after the reset, which the controller's flush puts after
-every remain of a cut unit. A new test of the engine cases fails on release 2.3's RTL and passes on the
-mended one.
+unit's tag stayed in use, it got no failed record, and the engine could not drain. A new test of the
+engine cases fails on release 2.3's RTL.
 
 A fresh layout of the mended RTL left three gcell edges over in the south pocket (c0-17a), where met2 runs
-at its adjusted capacity over a wide band, as most layouts of release 2.3 had. The mend is one gate, so C0
-keeps c0-16's layout: the flow places and routes the RTL without the mend, which gives c0-16 byte for byte,
-and an ECO on the routed layout swaps the OR2 in front of the framed register for an a211o and routes its
-five nets. The repair of the routed layout then runs as in every build. The result (c0-17) met the whole
-sign-off but the die-area goal, with c0-16's figures or better, and every own check.
+at its adjusted capacity over a wide band, as most layouts of release 2.3 had. The mend is a gate or two,
+so C0 keeps c0-16's layout: the flow places and routes the RTL without the mend, which gives c0-16 byte for
+byte, and an ECO on the routed layout adds the mend and routes its nets. The first mend framed from any
+descriptor taken, and its layout (c0-17) met the whole sign-off but the die-area goal. A fresh review of
+it (design review, rows G1 to G10) found that the remains of a cut unit arriving during the first bitmap
+fetch were then framed and lost the fold, which release 2.3 had dropped, and that the test passed several
+wrong mends. The framing now starts at the first unit read taken, the test pins the rule with 13 cases and
+six mutants, the ECO builds the unit read taken in the north and checks that no other wire moved, and CI
+proves the final netlist equal to the RTL. Its layout is c0-18.

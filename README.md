@@ -6,7 +6,7 @@ count, reads each victim's valid 4 KB units through the LDPC decoder, checks the
 out as 16-unit wordline groups with one map-update record per unit. The buffer manager's 290-bit
 write-data bus crosses it from west to east in two register stages.
 
-![Routed C0 layout, run c0-17](runs/c0-17.png)
+![Routed C0 layout, run c0-18](runs/c0-18.png)
 
 C0 is the current revision, a full-layer revision made to recover power. It carries B0's two changes in
 its RTL ((a) the heap's sibling compare resolves equal valid counts toward the older block, and (b)
@@ -25,22 +25,22 @@ outside the build and CI, and run at that commit.
 
 ## Targets and results
 
-C0 figures come from run c0-17 of the [runs table](runs/runs.rst), read from the whole sign-off
-(`runs/signoff.csv`, recorded on the build of commit `ad5c8b5`) and the own checks unless another run is
+C0 figures come from run c0-18 of the [runs table](runs/runs.rst), read from the whole sign-off
+(`runs/signoff.csv`, recorded on the build of commit `a366380`) and the own checks unless another run is
 named. A0 and
 B0 figures come from run rel12-rebuild, which rebuilt release 1.2 from commit `3264c55` with that commit's
 own constraints and checks.
 
-| Target | Specification | C0 (c0-17) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
+| Target | Specification | C0 (c0-18) | B0 (rel12-rebuild) | A0 (rel12-rebuild) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: die-area goal | SIGNOFF OPEN, 29 passed (30 in a work-area checkout); open: die-area goal | SIGNOFF OPEN, 28 passed (29 in a work-area checkout); open: die-area goal |
 | Power | workload at tt, at most 75.6 mW for C0 (15% below 88.9 mW) | 74.0 mW (16.8% below) | 88.9 mW | 88.9 mW |
-| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.416 ns (func, ss) | +0.546 ns | +0.547 ns |
+| Setup | 13.333 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.371 ns (func, ss) | +0.546 ns | +0.547 ns |
 | Hold, every mode | met at every corner | +0.127 ns at ff | +0.121 ns | +0.121 ns |
-| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.576 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
+| Heap sibling compare | fits one cycle; C0 and B0 keep 4 ns | 4.577 ns at ss (clock report) | 4.280 ns (b0-4) | 6.313 ns without the tie-break (route-8) |
 | Throughput | 260 cycles per unit or fewer, on RTL and final netlist | 259.90 cycles | 259.90 cycles | 259.90 cycles |
 | Next victim | within 24 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Cells | about 14,000 with spares, at most 28,000 | 14,074 synthesized | 13,209 | 13,183 |
+| Cells | about 14,000 with spares, at most 28,000 | 14,039 synthesized | 13,209 | 13,183 |
 | Outline | 1.5:1 (1.48 to 1.52), die at most 3,540,000 um2 | 4,579,200 um2, aspect 1.492 (open) | the same | the same |
 | Routing | met1 to met5, no overflow before detailed routing | 0 edges over (c0-16's route), ECO routed with no violation | ECO route, 151 nets | 0 |
 | Scan | eight chains within 5% | 583 x 7, 582 x 1 flops | A0's | 575/575/574 x 6 |
@@ -60,7 +60,7 @@ costs the silicon less would make it smaller. The power by group is in the integ
 
 ## Release
 
-This is release 2.4, a mend of C0's return framing taken into release 2.3's layout by ECO (run c0-17),
+This is release 2.4, a mend of C0's return framing taken into release 2.3's layout by ECO (run c0-18),
 with the hand-off views of `make views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and
 the die-area goal open, so C0 is not signed off. Timing in every mode and corner, the constraint check, the
 electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop are closed,
@@ -70,17 +70,24 @@ and so are the 18 own checks of C0. What changed from release 2.3:
   first beat was due, until the first beat numbered 0. That also dropped the first unit returned for a new
   read when its beat 0 was misnumbered, and its tag then stayed in use, it got no failed record and the
   engine could not drain until the next core reset. The dropping now also ends when the engine's first
-  read descriptor or bitmap fetch after the reset is taken, so every unit for which a read is out is framed,
-  looked up and judged (interface description, Decoder return and Reset of one domain alone).
-* `make engine-cases` has a test of the first unit after power-up and after a core reset with beat 0
-  misnumbered, which fails on the RTL of release 2.3 (`make engine-cases-before-framing`, 4 of 4 runs
-  caught). The cases of a unit cut by a core reset pass as before.
+  unit read after the reset is taken, so every unit for which a read is out is framed, looked up and
+  judged, and the remains of a cut unit are still dropped while the first bitmap fetch runs (interface
+  description, Decoder return).
+* `make engine-cases` has a test of 13 cases of the first units after power-up and after a core reset,
+  which fails on the RTL of release 2.3 (`make engine-cases-before-framing`, 4 of 4 runs caught), and `make
+  engine-cases-negative` catches six wrong mends of the rule. The cases of a unit cut by a core reset pass
+  as before.
 * Layout: a fresh layout of the mended RTL left three gcell edges over before detailed routing (run
   c0-17a). C0 is now placed and routed from the RTL without the mend (`flow/framing_mend.patch` taken out,
   checked to be c0-16's RTL), which rebuilds c0-16 byte for byte, and `flow/scripts/framing_eco.tcl` puts
-  the mend into the routed layout ahead of the repair of the routed layout: an a211o in place of an OR2, five
-  nets routed again. Every figure stated before holds: 259.9 cycles a unit, 8 cycles to the next victim,
-  4.576 ns on the heap compare, 74.0 mW, and the APB table, whose logic is untouched.
+  the mend into the routed layout ahead of the repair of the routed layout: an and3b of the unit read
+  taken in the north, an or3 in place of the OR2 in front of the framed register, and seven nets routed,
+  with every other wire checked unchanged by the ECO. CI now reaches the final netlist and proves it equal
+  to the RTL (`make equiv-final`). Every figure stated before holds: 259.9 cycles a unit, 8 cycles to the
+  next victim, 4.577 ns on the heap compare, 74.0 mW against 75.6 mW, and the APB table, whose logic is
+  untouched (`make engine-cases`).
+* A fresh review of the first mend (framing from any descriptor, run c0-17) gave rows G1 to G10 of the
+  design review, and with them the unit-read rule, the test's new cases and mutants, and the ECO's checks.
 
 Items that stay open:
 
@@ -99,12 +106,15 @@ Weaknesses found on the way and not closed:
   to c0-16q and c0-17a), and the mouth beside the group map carries 884 nets against the floorplan check's
   limit of 912. C0's layout is c0-16's with an ECO, so a further change of the RTL needs another ECO or
   layout trials.
-* CI stops at the clock tree of the layout base, so the framing ECO is checked only by `make final` (it
-  stops on an unrouted net, a router violation or an antenna fault) and by the whole sign-off, whose
-  equivalence check holds the final netlist to the mended RTL.
-* The first unit after a reset is tested with a misnumbered beat 0 only. A misnumbered later beat, a
-  decode failure or a CRC error on that unit are not, and neither are the remains of a cut unit arriving
-  after the engine's first descriptor, which the controller's flush rules out.
+* The base check hashes the base RTL alone. The constraints, flow settings and base netlist are not
+  hashed, so a change of them would show only in the sign-off's recorded figures.
+* The first units after a reset are tested with a misnumbered beat 0 only (values 1, 2, 3, 7, 128, 255),
+  on one victim and one wordline. A misnumbered later beat, a decode failure or a CRC error on those units
+  are not tested there. The no-beat-zero and same-cycle mutants of the framing are each caught by one case.
+* Three framing mutants differ from the design only when remains of a cut unit arrive after FOLD_ENABLE,
+  and a whole unit from before the reset on a tag that a new read has taken is copied. Both rest on the
+  controller's flush. A beat 0 held across a reset starts a unit, so the decoder must deliver the rest of
+  it, or the engine waits (a controller rule, not a check).
 * No ATPG was run. The capture test shows one state a gate, and only stuck-at-0 on the port enable pins of
   the gates' ORs. A slow transition on that branch escapes every test, since capture runs at the shift
   clock and the self-test holds the gates open. The gate pin beyond the observation register held at 1
@@ -130,7 +140,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --only lock,design,bench,coverage,mutants`),
 the engine cases, synthesis, the flow through the clock tree, the equivalence check of the placed netlist,
-the early sign-off and the floorplan check. `.ci/run` builds in a fresh, empty folder of its own for each
+the early sign-off, the floorplan check, and the final layout with the framing ECO and the equivalence of
+its netlist with the RTL. `.ci/run` builds in a fresh, empty folder of its own for each
 run. On a fresh clone of commit `286bf55` with an empty HOME it took 13.5 minutes (8 passed, 0 failed, run
 ci-2.3b).
 
