@@ -13,15 +13,15 @@ its RTL ((a) the heap's sibling compare resolves equal valid counts toward the o
 STATUS[9] records a fold request that found the heap empty), so it behaves as B0 and runs B0's bench. Each
 used memory port has its own clock gate, open only in the cycles that select the port and one after, and
 the self-test read register and the heap's entry registers are gated too. From release 2.1 the self-test
-also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected. From
-release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture sees a
-port enable that no longer opens its gate. Release 2.3 mends five faults of the scanner, the return
+also reads port 1 of the staging banks, and the core reset keeps every memory port clocked deselected.
+From release 2.2 each memory port gate's enable is sampled by a register in a scan chain, so scan capture
+sees a port enable that no longer opens its gate. Release 2.3 mends five faults of the scanner, the return
 assembler and the APB slave that simulation showed, and lays C0 out again. Release 2.4 mends the return
 assembler's framing of the first unit after a reset and takes the mend into release 2.3's layout by an ECO
-on the routed layout. Die, macro rows, power grid and port budgets are release 1.2's. The group map stands 2.18 um further west, and the south pins are spread
-wider. A0 and its metal-only respin B0, the layouts of release 1.2, are rebuilt by `make signoff` from
-commit `3264c55`. B0's ECO scripts and patches are kept in `eco/` (and their tool includes in `tools/`),
-outside the build and CI, and run at that commit.
+on the routed layout. Die, macro rows, power grid and port budgets are release 1.2's. The group map stands
+2.18 um further west, and the south pins are spread wider. A0 and its metal-only respin B0, the layouts of
+release 1.2, are rebuilt by `make signoff` from commit `3264c55`. B0's ECO scripts and patches are kept in
+`eco/` (and their tool includes in `tools/`), outside the build and CI, and run at that commit.
 
 ## Targets and results
 
