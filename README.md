@@ -64,7 +64,7 @@ This is release 2.4, a mend of C0's return framing taken into release 2.3's layo
 with the hand-off views of `make views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and
 the die-area goal open, so C0 is not signed off. Timing in every mode and corner, the constraint check, the
 electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop are closed,
-and so are the 18 own checks of C0. What changed from release 2.3:
+and so are the 20 own checks of C0. What changed from release 2.3:
 
 * After power-up or a core reset the return port dropped every beat numbered other than 0 where a unit's
   first beat was due, until the first beat numbered 0. That also dropped the first unit returned for a new
@@ -142,8 +142,8 @@ It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --o
 the engine cases, synthesis, the flow through the clock tree, the equivalence check of the placed netlist,
 the early sign-off, the floorplan check, and the final layout with the framing ECO and the equivalence of
 its netlist with the RTL. `.ci/run` builds in a fresh, empty folder of its own for each
-run. On a fresh clone of commit `286bf55` with an empty HOME it took 13.5 minutes (8 passed, 0 failed, run
-ci-2.3b).
+run. On a fresh clone of commit `2c437eb` with an empty HOME it took 18.1 minutes (10 passed, 0 failed, run
+ci-2.4), while a whole `make signoff` ran beside it, and its final layout was c0-18's byte for byte.
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
