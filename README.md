@@ -64,7 +64,9 @@ This is release 2.4, a mend of C0's return framing taken into release 2.3's layo
 with the hand-off views of `make views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and
 the die-area goal open, so C0 is not signed off. Timing in every mode and corner, the constraint check, the
 electrical limits, routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop are closed,
-and so are the 20 own checks of C0. What changed from release 2.3:
+and so are the 20 own checks of C0. A whole `make signoff` from a clean checkout of commit `2c437eb` (run
+rel-2.4, 63.8 minutes) rebuilt the same final DEF and netlist of C0 and the figures above, passed every own
+check, and rebuilt release 1.2 with its recorded figures. What changed from release 2.3:
 
 * After power-up or a core reset the return port dropped every beat numbered other than 0 where a unit's
   first beat was due, until the first beat numbered 0. That also dropped the first unit returned for a new
