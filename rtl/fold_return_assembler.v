@@ -5,7 +5,9 @@
 // and waits for the destination, which takes the two slots in turn and releases them when it is done.
 // After a core reset the decoder can still be part way through a unit, so beats numbered other than 0
 // are accepted and dropped where a unit's first beat is due, until the first beat numbered 0 or the
-// first unit read taken after the reset, whichever comes first. From then on units are framed.
+// first unit read taken after the reset, whichever comes first. That read also ends a unit begun before
+// it: the slot that is filling is emptied, the fill position and the running CRC start again, and a beat
+// accepted in its cycle is dropped. From then on units are framed.
 `default_nettype none
 
 module fold_return_assembler (
@@ -52,14 +54,19 @@ module fold_return_assembler (
   reg [7:0] fill_beat;
   reg       framed;
 
+  reg       read_seen;
+
+  wire restart = read_taken && !read_seen;
   wire stray = accept && fill_beat == 8'd0 && !framed && ret_hdr[14:7] != 8'd0;
-  wire taken = accept && !stray;
+  wire taken = accept && !stray && !restart;
   wire first_beat = taken && fill_beat == 8'd0;
   wire final_beat = taken && fill_beat == 8'd255;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_slot <= 1'b0;
+      fill_beat <= 8'd0;
+    end else if (restart) begin
       fill_beat <= 8'd0;
     end else if (taken) begin
       fill_beat <= fill_beat + 8'd1;
@@ -69,12 +76,18 @@ module fold_return_assembler (
   end
 
   // Firmware starts a fold only after the controller has flushed the engine's reads, so no remains of
-  // a cut unit are due after the first unit read that the controller takes.
+  // a cut unit are due after the first unit read that the controller takes, and no return of that read
+  // comes in its cycle.
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       framed <= 1'b0;
-    else if (taken || read_taken)
-      framed <= 1'b1;
+      read_seen <= 1'b0;
+    end else begin
+      if (taken || read_taken)
+        framed <= 1'b1;
+      if (read_taken)
+        read_seen <= 1'b1;
+    end
   end
 
   // tag lookup
@@ -137,6 +150,8 @@ module fold_return_assembler (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       crc_state <= 32'hFFFFFFFF;
+    else if (restart)
+      crc_state <= 32'hFFFFFFFF;
     else if (beat_valid)
       crc_state <= beat_final ? 32'hFFFFFFFF : crc_next;
   end
@@ -181,6 +196,8 @@ module fold_return_assembler (
           state <= SLOT_FILLING;
         else if (fill_end)
           state <= SLOT_FULL;
+        else if (restart && state == SLOT_FILLING)
+          state <= SLOT_EMPTY;
         else if (slot_start[slot] && state == SLOT_FULL)
           state <= SLOT_STARTED;
       end
