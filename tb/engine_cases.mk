@@ -5,19 +5,22 @@ ENGINE_CASES_TOP := engine_cases_tb
 ENGINE_CASES_BENCH := tb/engine_cases_tb.sv
 ENGINE_CASES_BEFORE := 2fde341
 ENGINE_CASES_FRAMING_BEFORE := d18f997
+ENGINE_CASES_RESTART_BEFORE := 22dea1b
 
-.PHONY: engine-cases engine-cases-before engine-cases-before-framing
+.PHONY: engine-cases engine-cases-before engine-cases-before-framing engine-cases-before-restart
 
 # Runs as test:OUTSTANDING
-# The scan rate at the latency tolerance and the first unit's framing, which depends on the tag table,
-# are checked at both ends of the accepted range.
+# The scan rate at the latency tolerance, and the first unit's framing and the remains of a cut unit,
+# which depend on the tag table, are checked at both ends of the accepted range.
 ENGINE_CASES_PLAN := scan_rate:40 double_victim:40 return_framing:40 idle_invalidation:40 apb_core_reset:40 \
-  scan_rate:24 first_unit_framing:40 first_unit_framing:24
+  scan_rate:24 first_unit_framing:40 first_unit_framing:24 remains_beat_zero:40 remains_beat_zero:24
 
 # The RTL of release 2.2 frames no return after a core reset, so the first unit's framing passes on it
-# and is judged on the RTL of its own fault instead.
-ENGINE_CASES_BEFORE_PLAN := $(filter-out first_unit_framing:%,$(ENGINE_CASES_PLAN))
+# and is judged on the RTL of its own fault instead. The remains test is judged on the RTL that lets a
+# unit begun among the remains run into the next fold.
+ENGINE_CASES_BEFORE_PLAN := $(filter-out first_unit_framing:% remains_beat_zero:%,$(ENGINE_CASES_PLAN))
 ENGINE_CASES_FRAMING_PLAN := $(filter first_unit_framing:%,$(ENGINE_CASES_PLAN))
+ENGINE_CASES_RESTART_PLAN := $(filter remains_beat_zero:%,$(ENGINE_CASES_PLAN))
 
 # Sizes and run count of a plan, both simulators included
 engine_cases_sizes = $(sort $(foreach run,$(1),$(lastword $(subst :, ,$(run)))))
@@ -151,16 +154,35 @@ engine-cases-before-framing:
 	@$(call engine_cases_verdicts,$(ENGINE_CASES)/before_framing/runs/runs) > $(ENGINE_CASES)/before_framing/verdicts
 	@$(call engine_cases_caught,$(ENGINE_CASES)/before_framing/verdicts,$(ENGINE_CASES_FRAMING_BEFORE),$(ENGINE_CASES_FRAMING_PLAN))
 
+# Bench on the RTL whose first unit read leaves a unit begun among the remains part way in
+engine-cases-before-restart:
+	@rm -rf $(ENGINE_CASES)/before_restart && mkdir -p $(ENGINE_CASES)/before_restart/export
+	@git archive $(ENGINE_CASES_RESTART_BEFORE) rtl | tar -x -C $(ENGINE_CASES)/before_restart/export
+	@test -n "$$(ls $(ENGINE_CASES)/before_restart/export/rtl/*.v)"
+	@$(call engine_cases_runs,$(ENGINE_CASES)/before_restart/export/rtl/*.v,$(ENGINE_CASES)/before_restart/runs,$(ENGINE_CASES_RESTART_PLAN))
+	@$(call engine_cases_figures,$(ENGINE_CASES)/before_restart/runs/runs) | tee $(ENGINE_CASES)/before_restart/figures
+	@$(call engine_cases_verdicts,$(ENGINE_CASES)/before_restart/runs/runs) > $(ENGINE_CASES)/before_restart/verdicts
+	@$(call engine_cases_caught,$(ENGINE_CASES)/before_restart/verdicts,$(ENGINE_CASES_RESTART_BEFORE),$(ENGINE_CASES_RESTART_PLAN))
+
 # Mutants
 # The sign-off's mutation check left two APB slave mutants alive, which the locked bench cannot reach:
 # the error branch of a refused access taken out of the response registers, and the synchronized armed
 # line inverted. A third survivor, psel stuck at 1 in access_end, is the same logic for every APB3 master,
 # since penable is high only with psel. The framing mutants move the point at which the return port stops
 # dropping beats after a core reset: any descriptor taken (the RTL of ae4d559), a unit read offered, a
-# bitmap fetch taken, no descriptor at all (release 2.3), a beat numbered 0 no longer counting, and a beat
-# taken with the first unit read framed already. The first three differ from the design only when the
-# remains of a cut unit arrive after FOLD_ENABLE, which the controller's flush rules out, so the framing
-# test drives such remains on purpose.
+# bitmap fetch taken, no descriptor at all (release 2.3), and a beat numbered 0 no longer counting. The
+# first three differ from the design only when the remains of a cut unit arrive after FOLD_ENABLE, which
+# the controller's flush rules out, so the framing test drives such remains on purpose.
+# The restart mutants change what the first unit read after a reset does to a unit begun among the
+# remains: a restart at every unit read, the filling slot kept, the fill position kept, the running CRC
+# kept, the beat of the read's own cycle taken, and no restart at all (the RTL of 22dea1b). A kept slot
+# shows only when the first unit's beat 0 is not taken at the edge after the read, since that beat
+# starts the slot again, so the cases with the decoder's own latency catch it.
+# The framing mutant that counted a beat taken with the first unit read as framed already (read_taken
+# in the stray term) is equivalent to the design since the restart, and is no longer run. It changes
+# the stray term only in a cycle with read_taken high and framed low. Because read_seen is never set
+# without framed, restart is high in that cycle and the beat is dropped either way. The restart mutant
+# that keeps the beat of the read's cycle takes its place.
 engine_cases_mutant_refuse := s/^    end else if (refuse) begin$$/    end else if (1'b0) begin/
 engine_cases_mutant_armed := s/^    .data_out (armed_seen)$$/    .data_out (armed_seen_inverted)/; s/^  wire       armed_seen;$$/  wire       armed_seen_inverted;\n  wire       armed_seen = !armed_seen_inverted;/
 
@@ -169,8 +191,15 @@ engine_cases_mutant_any_descriptor := s/$(engine_cases_read_taken)/    .read_tak
 engine_cases_mutant_read_offered := s/$(engine_cases_read_taken)/    .read_taken          (rdesc_valid \&\& !rdesc_data[33]),/
 engine_cases_mutant_fetch_taken := s/$(engine_cases_read_taken)/    .read_taken          (rdesc_valid \&\& rdesc_ready \&\& rdesc_data[33]),/
 engine_cases_mutant_no_descriptor := s/$(engine_cases_read_taken)/    .read_taken          (1'b0),/
-engine_cases_mutant_no_beat_zero := s/^    else if (taken || read_taken)$$/    else if (read_taken)/
-engine_cases_mutant_same_edge := s/^  wire stray = accept && fill_beat == 8'd0 && !framed && ret_hdr\[14:7\] != 8'd0;$$/  wire stray = accept \&\& fill_beat == 8'd0 \&\& !framed \&\& !read_taken \&\& ret_hdr[14:7] != 8'd0;/
+engine_cases_mutant_no_beat_zero := s/^      if (taken || read_taken)$$/      if (read_taken)/
+
+engine_cases_restart := ^  wire restart = read_taken && !read_seen;$$
+engine_cases_mutant_restart_every_read := s/$(engine_cases_restart)/  wire restart = read_taken;/
+engine_cases_mutant_restart_slot_kept := s/^        else if (restart && state == SLOT_FILLING)$$/        else if (1'b0)/
+engine_cases_mutant_restart_fill_kept := s/^    end else if (restart) begin$$/    end else if (1'b0) begin/
+engine_cases_mutant_restart_crc_kept := s/^    else if (restart)$$/    else if (1'b0)/
+engine_cases_mutant_restart_beat_kept := s/^  wire taken = accept && !stray && !restart;$$/  wire taken = accept \&\& !stray;/
+engine_cases_mutant_no_restart := s/$(engine_cases_restart)/  wire restart = 1'b0;/
 
 # $(call engine_cases_mutant,NAME,FILE,TEST) runs TEST at OUTSTANDING 40 on a copy of the RTL with the
 # edit engine_cases_mutant_NAME in FILE, and adds to missed unless the run ends with the bench's FAIL
@@ -205,6 +234,11 @@ engine-cases-negative:
 	$(call engine_cases_mutant,fetch_taken,fold_engine.v,first_unit_framing) \
 	$(call engine_cases_mutant,no_descriptor,fold_engine.v,first_unit_framing) \
 	$(call engine_cases_mutant,no_beat_zero,fold_return_assembler.v,first_unit_framing) \
-	$(call engine_cases_mutant,same_edge,fold_return_assembler.v,first_unit_framing) \
+	$(call engine_cases_mutant,restart_every_read,fold_return_assembler.v,remains_beat_zero) \
+	$(call engine_cases_mutant,restart_slot_kept,fold_return_assembler.v,remains_beat_zero) \
+	$(call engine_cases_mutant,restart_fill_kept,fold_return_assembler.v,remains_beat_zero) \
+	$(call engine_cases_mutant,restart_crc_kept,fold_return_assembler.v,remains_beat_zero) \
+	$(call engine_cases_mutant,restart_beat_kept,fold_return_assembler.v,remains_beat_zero) \
+	$(call engine_cases_mutant,no_restart,fold_return_assembler.v,remains_beat_zero) \
 	echo "engine cases mutants: $$runs runs, $$missed missed"; \
 	test $$missed -eq 0

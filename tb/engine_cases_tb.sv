@@ -672,7 +672,8 @@ module engine_cases_tb;
 
   // Decoder
   // Units come back in the order of their reads, each no sooner than its latency after its read
-  // was taken. A cut holds one beat on the port through a core reset.
+  // was taken. A cut holds one beat on the port through a core reset, and can then send the rest of
+  // the unit up to cut_last_beat with beat cut_zero_beat numbered 0.
   int latency_low = 5;
   int latency_high = 5;
   int units_started = 0;
@@ -680,6 +681,8 @@ module engine_cases_tb;
   int cut_unit = 0;
   int cut_beat = 0;
   bit cut_sends_rest = 1'b0;
+  int cut_zero_beat = -1;
+  int cut_last_beat = 255;
   bit cut_reached = 1'b0;
   bit cut_released = 1'b0;
   bit cut_done = 1'b0;
@@ -717,6 +720,8 @@ module engine_cases_tb;
         misnumbered_location = read.location;
         beat_number = 8'(misnumber_value);
       end
+      if (cut_here && beat == cut_zero_beat)
+        beat_number = 8'd0;
       ret_hdr = {(beat == 255) ? crc : 32'd0, 17'd0, beat_number, 1'b0, read.tag};
       if (cut_armed && units_started == cut_unit && beat == cut_beat) begin
         cut_armed = 1'b0;
@@ -728,7 +733,11 @@ module engine_cases_tb;
         #1;
         rst_n = 1'b0;
         wait (cut_released);
-        return_kind = (beat == 0) ? RETURN_UNKNOWN : RETURN_FRAGMENT;
+        return_kind = (beat == 0 && cut_last_beat == 255) ? RETURN_UNKNOWN : RETURN_FRAGMENT;
+
+        // The engine takes nothing in reset, so the held beat can change its number here.
+        if (beat == cut_zero_beat)
+          ret_hdr[14:7] = 8'd0;
       end
       do begin
         @(posedge clk);
@@ -736,7 +745,7 @@ module engine_cases_tb;
       end while (!ret_taken && (cut_here || generation == started));
       if (!ret_taken)
         break;
-      if (cut_here && !cut_sends_rest)
+      if (cut_here && (!cut_sends_rest || beat == cut_last_beat))
         break;
     end
     ret_valid = 1'b0;
@@ -1758,6 +1767,282 @@ module engine_cases_tb;
     figure("failing_cases", framing_failing);
   endtask
 
+  // Remains with a beat numbered 0
+  // A beat numbered 0 among the remains of a cut unit starts a unit that is still part way in when the
+  // first unit read after the reset is taken. That read ends the unit and drops the beat of its own
+  // cycle, so the next fold loses nothing, and the remains count as an unknown-tag unit only when they
+  // form a whole unit before the read.
+
+  // The first unit's first beat frees tag 0, the lowest, so the first read offered two cycles or more
+  // after that beat takes tag 0 again.
+  function automatic void check_tag_reused(input string name);
+    int later;
+    later = -1;
+    if (first_beats.size() > 0)
+      foreach (read_log[index])
+        if (later < 0 && read_log[index].offered_edge >= first_beats[0].edge_taken + 2)
+          later = index;
+    if (read_log.size() == 0 || first_beats.size() == 0 || later < 1)
+      fail($sformatf("case %s: %0d reads and %0d first beats, too few to judge the first tag", name,
+                     read_log.size(), first_beats.size()));
+    else if (first_beats[0].location != read_log[0].location)
+      fail($sformatf("case %s: first unit returned %h, first read %h", name, first_beats[0].location,
+                     read_log[0].location));
+    else if (read_log[later].tag != read_log[0].tag)
+      fail($sformatf("case %s: read %0d on tag %0d, first unit's tag %0d not freed by its first beat", name, later,
+                     read_log[later].tag, read_log[0].tag));
+  endfunction
+
+  task automatic expect_idle(input string name, input string when, input bit idle);
+    bit [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_IDLE] !== idle)
+      fail($sformatf("case %s: STATUS %h %s, IDLE %0d expected", name, status, when, idle));
+  endtask
+
+  task automatic self_test_refused(input string name, input string when);
+    bit [31:0] status;
+    bit [31:0] data;
+    apb_write(REG_SELF_TEST, 32'd1);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_SELF_TEST, data);
+    if (!status[STATUS_SELF_TEST_REFUSED] || data[SELF_TEST_RUNNING] || data[SELF_TEST_DONE])
+      fail($sformatf("case %s: self-test start %s not refused, STATUS %h, SELF_TEST %h", name, when, status, data));
+    apb_write(REG_STATUS, 32'h0000_0100);
+  endtask
+
+  // Beats first to last on one tag, beat zero numbered 0
+  task automatic send_remains(input int kind, input bit [5:0] tag, input int first, input int last, input int zero);
+    longint first_edge;
+    longint last_edge;
+    if (zero > first && zero <= last) begin
+      send_strays(kind, tag, first, zero - 1, -1, 0, first_edge, last_edge);
+      send_strays(kind, tag, zero, last, 0, 0, first_edge, last_edge);
+    end else begin
+      send_strays(kind, tag, first, last, (zero == first) ? 0 : -1, 0, first_edge, last_edge);
+    end
+  endtask
+
+  // First fold of two victims, cut by a core reset of three cycles from the cycle that offers beat
+  // held of its first unit. The decoder keeps that beat through the reset and sends it and the rest of
+  // the unit up to beat last after the release.
+  task automatic remains_cut(input string name, input int index, input int held, input int zero, input int last,
+                             output bit reached);
+    bit [12:0] block;
+    longint    start;
+    reached = 1'b0;
+    prepare(1);
+    for (int victim = 0; victim < 2; victim++) begin
+      block = block_id(0, 'hA00 + 2 * index + victim);
+      for (int unit = 0; unit < 4; unit++)
+        set_unit(block, 300 * unit + 7 * victim + index);
+      insert_candidate(4 + victim, block);
+    end
+    bitmap_latency = 20;
+    latency_low = 1;
+    latency_high = 20;
+    cut_unit = units_started;
+    cut_beat = held;
+    cut_sends_rest = 1'b1;
+    cut_zero_beat = zero;
+    cut_last_beat = last;
+    cut_reached = 1'b0;
+    cut_released = 1'b0;
+    cut_done = 1'b0;
+    cut_armed = 1'b1;
+    apb_write(REG_CONTROL, 32'd1);
+    start = edge_count;
+    while (!cut_reached && edge_count < start + 20000)
+      wait_cycles(1);
+    if (!cut_reached) begin
+      fail($sformatf("case %s: the decoder never reached beat %0d of the first unit", name, held));
+      cut_armed = 1'b0;
+      return;
+    end
+
+    while (edge_count < cut_fall_edge + 3)
+      wait_cycles(1);
+    rst_n = 1'b1;
+    cut_released = 1'b1;
+    start = edge_count;
+    while (!cut_done && edge_count < start + 5000)
+      wait_cycles(1);
+    if (!cut_done) begin
+      fail($sformatf("case %s: the remains were never taken", name));
+      return;
+    end
+    wait_cycles(RELEASE_CYCLES);
+    reached = 1'b1;
+  endtask
+
+  // Second fold, one victim of five units
+  task automatic remains_fold(input string name, input int index, input int number, input int unknowns);
+    bit [12:0] block;
+    block = block_id(1, 'hA00 + index);
+    clear_bitmaps();
+    push_wordlines(1);
+    if (number >= 0)
+      misnumber_next_unit(number);
+    framing_victim(block, 60 + index);
+    latency_low = 1;
+    apb_write(REG_CONTROL, 32'd1);
+    framing_wait(block);
+    if (number >= 0)
+      check_misnumber_sent(name);
+    check_tag_reused(name);
+    framing_outcome(name, (number >= 0) ? 4 : 5, (number >= 0) ? 1 : 0, unknowns);
+  endtask
+
+  function automatic string remains_text(input int held, input int zero, input int last);
+    string text;
+    text = $sformatf("beat %0d held through a core reset, beats to %0d after it", held, last);
+    if (zero == held)
+      text = {text, ", the held beat renumbered 0"};
+    else if (zero >= 0)
+      text = {text, $sformatf(", beat %0d numbered 0", zero)};
+    return text;
+  endfunction
+
+  task automatic remains_case(input string name, input int index, input int held, input int zero, input int last,
+                              input int number);
+    bit reached;
+    framing_start(name, {remains_text(held, zero, last),
+                         (number >= 0) ? $sformatf(", then beat 0 of the first unit numbered %0d", number) : ""});
+    remains_cut(name, index, held, zero, last, reached);
+    if (reached) begin
+      expect_idle(name, "after the remains", zero < 0 && !(held == 0 && last < 255));
+      remains_fold(name, index, number, 0);
+    end
+    framing_done(name);
+  endtask
+
+  // STATUS before the fold
+  // A unit begun among the remains keeps the engine busy until the first unit read, however long
+  // that takes.
+  task automatic remains_idle_case(input string name, input int index, input int zero);
+    bit reached;
+    framing_start(name, {remains_text(1, zero, 255), ", STATUS and a self-test start before the fold"});
+    remains_cut(name, index, 1, zero, 255, reached);
+    if (reached) begin
+      if (zero >= 0) begin
+        expect_idle(name, "after the remains", 1'b0);
+        self_test_refused(name, "after the remains");
+        wait_cycles(30000);
+        expect_idle(name, "30,000 cycles after the remains", 1'b0);
+        self_test_refused(name, "30,000 cycles after the remains");
+      end else begin
+        expect_idle(name, "after the remains", 1'b1);
+        self_test_after_drain($sformatf("case %s, after the remains", name));
+      end
+      remains_fold(name, index, -1, 0);
+    end
+    framing_done(name);
+  endtask
+
+  // The unit begun at beat 150 of the remains ends inside the whole unit, whose beat 150 begins the
+  // next, so one unknown-tag unit is counted and a unit is part way in at the fold.
+  task automatic remains_then_whole_unit(input string name, input int index);
+    bit     reached;
+    longint first_edge;
+    longint last_edge;
+    framing_start(name, {remains_text(100, 150, 255), ", then a whole unit on tag 5"});
+    remains_cut(name, index, 100, 150, 255, reached);
+    if (reached) begin
+      send_strays(RETURN_UNKNOWN, 6'd5, 0, 255, -1, 0, first_edge, last_edge);
+      check_unknown_units(name, "whole unit", 1);
+      expect_idle(name, "after the whole unit", 1'b0);
+      remains_fold(name, index, -1, 1);
+    end
+    framing_done(name);
+  endtask
+
+  // Remains while the first unit read waits
+  // Beat 255 of the remains is taken at the edge that takes the read, or at the edge before it. The
+  // decoder is held back and the case sends the first unit from the edge after the read, so a beat
+  // of the remains that reached the running CRC fails that unit.
+  task automatic remains_at_read(input string name, input int index, input int first, input int zero,
+                                 input bit read_after);
+    bit [12:0] block;
+    bit        taken;
+    bit        whole;
+    int        kind;
+    longint    take_edge;
+    read_t     read;
+    whole = first == 0 && zero < 0 && read_after;
+    kind = whole ? RETURN_UNKNOWN : RETURN_FRAGMENT;
+    framing_start(name, $sformatf("beats %0d to 255 on tag 9%s while the first unit read waits, beat 255 taken %s",
+                                  first, (zero >= 0) ? $sformatf(" with beat %0d numbered 0", zero) : "",
+                                  read_after ? "at the edge before the read" : "with the read"));
+    prepare(1);
+    block = block_id(1, 'hA00 + index);
+    framing_victim(block, 60 + index);
+    apb_write(REG_CONTROL, 32'd1);
+    wait_fetch_taken(name);
+    rdesc_ready = 1'b0;
+    wait_descriptor(name, 1'b0);
+    wait_cycles(3);
+    if (ret_ready !== 1'b1)
+      fail($sformatf("case %s: ret_ready low with both slots free", name));
+    send_remains(kind, 6'd9, first, 254, zero);
+
+    // Beat 255 and the read
+    strays_sending = 1'b1;
+    return_kind = kind;
+    offer_stray(6'd9, 255, (zero == 255) ? 0 : 255);
+    if (!read_after)
+      rdesc_ready = 1'b1;
+    wait_stray_taken(taken);
+    ret_valid = 1'b0;
+    return_kind = RETURN_NORMAL;
+    if (read_after) begin
+      rdesc_ready = 1'b1;
+      wait_cycles(1);
+    end
+    take_edge = edge_count;
+    if (!taken || read_log.size() != 1 || read_log[0].taken_edge != take_edge || read_queue.size() != 1) begin
+      fail($sformatf("case %s: beat 255 and the first unit read not taken as planned", name));
+      strays_sending = 1'b0;
+      framing_done(name);
+      return;
+    end
+
+    // First unit from the next edge on
+    read = read_queue.pop_front();
+    send_unit(read);
+    units_started++;
+    strays_sending = 1'b0;
+    if (first_beats.size() == 0 || first_beats[0].edge_taken != take_edge + 1)
+      fail($sformatf("case %s: beat 0 of the first unit not taken at the edge after the read", name));
+
+    framing_wait(block);
+    check_tag_reused(name);
+    framing_outcome(name, 5, 0, whole ? 1 : 0);
+    framing_done(name);
+  endtask
+
+  task automatic run_remains_beat_zero();
+    remains_case("held_1_zero_on_255", 0, 1, 255, 255, -1);
+    remains_case("held_2_zero_on_128", 1, 2, 128, 255, -1);
+    remains_case("held_100_zero_on_150", 2, 100, 150, 255, -1);
+    remains_case("held_200_zero_on_201", 3, 200, 201, 255, -1);
+    remains_case("held_200_zero_on_255", 4, 200, 255, 255, -1);
+    remains_case("held_2_renumbered_0", 5, 2, 2, 255, -1);
+    remains_case("held_128_renumbered_0", 6, 128, 128, 255, -1);
+    remains_case("held_0_to_99", 7, 0, -1, 99, -1);
+    remains_case("held_0_to_254", 8, 0, -1, 254, -1);
+    remains_idle_case("idle_zero_on_255", 9, 255);
+    remains_idle_case("idle_no_zero", 10, -1);
+    remains_at_read("zero_on_180_at_read", 11, 100, 180, 1'b0);
+    remains_at_read("zero_on_255_at_read", 12, 100, 255, 1'b0);
+    remains_at_read("unit_end_at_read", 13, 0, -1, 1'b0);
+    remains_at_read("unit_end_before_read", 14, 0, -1, 1'b1);
+    remains_case("zero_on_120_first_beat_3", 15, 50, 120, 255, 3);
+    remains_then_whole_unit("zero_on_150_then_whole_unit", 16);
+    if (framing_failing == "")
+      framing_failing = "none";
+    figure("failing_cases", framing_failing);
+  endtask
+
   // Idle under invalidations
   // Three invalidations, one every four cycles, of blocks that the engine does not hold. The
   // register access starts from 0 to 13 cycles after the first, so the core samples it from 1 to 12
@@ -2042,6 +2327,7 @@ module engine_cases_tb;
       "double_victim": run_double_victim();
       "return_framing": run_return_framing();
       "first_unit_framing": run_first_unit_framing();
+      "remains_beat_zero": run_remains_beat_zero();
       "idle_invalidation": run_idle_invalidation();
       "apb_core_reset": run_apb_core_reset();
       default: fail($sformatf("no test named '%s'", test_name));
