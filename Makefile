@@ -241,19 +241,27 @@ $(BUILD)/flow/detail_route.odb: $(BUILD)/flow/route.key
 	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/flow/detail_route.sdc
 	cp $(RESULTS)/5_2_route.odb $@
 
-# Return framing ECO, repair on extracted wires, then fill
+# Return framing and restart ECOs, repair on extracted wires, then fill
+# The restart ECO adds a scan flop, so the final netlist has chains of its own.
+FINAL_SCAN_CHAINS := $(BUILD)/flow/scan_chains_final.txt
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_procs.tcl framing_eco.tcl restart_eco.tcl routed_repair.tcl tie_padding.tcl)
+
 $(BUILD)/flow/eco.key: FORCE $(BUILD)/flow/detail_route.odb
-	$(call write_key,$(BUILD)/flow/detail_route.odb flow/config.mk flow/scripts/framing_eco.tcl flow/scripts/routed_repair.tcl flow/scripts/tie_padding.tcl $(ROUTED_REPAIR_HOOK))
+	$(call write_key,$(BUILD)/flow/detail_route.odb $(BUILD)/flow/scan_chains.txt flow/config.mk $(ECO_SCRIPTS) $(ROUTED_REPAIR_HOOK))
 
 $(BUILD)/flow/route.odb: $(BUILD)/flow/eco.key
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	cp $(BUILD)/flow/detail_route.odb $(RESULTS)/5_2_route.odb
 	cp $(BUILD)/flow/detail_route.sdc $(RESULTS)/5_1_grt.sdc
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/framing_eco.tcl) RUN_LOG_NAME_STEM=5_2_framing_eco
+	SCAN_CHAINS_IN=$(abspath $(BUILD)/flow/scan_chains.txt) SCAN_CHAINS_OUT=$(abspath $(FINAL_SCAN_CHAINS)) \
+	  $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/restart_eco.tcl) RUN_LOG_NAME_STEM=5_2_restart_eco
 	ROUTED_RC_RULES=$(RC_RULES).max.calibre ROUTED_REPAIR_HOOK=$(abspath $(ROUTED_REPAIR_HOOK)) $(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_routed_repair
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(BUILD)/flow/route.sdc
 	cp $(RESULTS)/5_route.odb $@
+
+$(FINAL_SCAN_CHAINS): $(BUILD)/flow/route.odb
 
 route: $(BUILD)/flow/detail_route.odb
 eco: $(BUILD)/flow/route.odb
@@ -386,25 +394,25 @@ spare-check: $(FINAL_DEF)
 
 scan-shift: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan_shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) \
-	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt SCAN_SHIFT_LOG=$(BUILD)/dft/scan_shift_final.log
+	  SCAN_CHAINS=$(FINAL_SCAN_CHAINS) SCAN_SHIFT_LOG=$(BUILD)/dft/scan_shift_final.log
 
 # Gate enable observation registers of the final netlist, and the broken copies that the check must fail
 .PHONY: observation-check observation-check-negative
 observation-check: $(FINAL_NETLIST)
-	python3 checks/observation_check.py $(FINAL_NETLIST) $(BUILD)/flow/scan_chains.txt
+	python3 checks/observation_check.py $(FINAL_NETLIST) $(FINAL_SCAN_CHAINS)
 
 observation-check-negative: $(FINAL_NETLIST)
-	tests/cases/bad_observation.sh $(FINAL_NETLIST) $(BUILD)/flow/scan_chains.txt $(BUILD)/cases/observation
+	tests/cases/bad_observation.sh $(FINAL_NETLIST) $(FINAL_SCAN_CHAINS) $(BUILD)/cases/observation
 
 # Scan capture of the memory port gate enables, and the copy that the bench must fail
 .PHONY: gate-capture gate-capture-negative
 gate-capture: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tools/gate_capture.mk gate_capture GATE_CAPTURE_NETLIST=$(FINAL_NETLIST) \
-	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
+	  SCAN_CHAINS=$(FINAL_SCAN_CHAINS) GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
 
 gate-capture-negative: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tools/gate_capture.mk gate_capture_negative GATE_CAPTURE_NETLIST=$(FINAL_NETLIST) \
-	  SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
+	  SCAN_CHAINS=$(FINAL_SCAN_CHAINS) GATE_CAPTURE_DIR=$(BUILD)/dft/gate_capture
 
 reset-sim: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -f tools/reset_sim.mk reset_sim RESET_SIM_NETLIST=$(SYNTH_NETLIST) \
@@ -456,7 +464,8 @@ memory-derate: $(foreach corner,$(DERATE_CORNERS),$(DERATE_DIR)/$(corner).tsv) c
 # Every own check runs, and the target fails if any failed.
 OWN_CHECKS := floorplan-check spare-check scan-shift observation-check gate-capture gate-capture-negative reset-sim em-check memory-clock-benches issuer-lookup-bench \
   port1-self-test-bench gate-fault-classes gate-fault-observation-negative memory-derate engine-cases \
-  engine-cases-before engine-cases-before-framing engine-cases-negative issuer-invalidation-bench issuer-invalidation-bench-negative
+  engine-cases-before engine-cases-before-framing engine-cases-before-restart engine-cases-negative issuer-invalidation-bench \
+  issuer-invalidation-bench-negative
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
