@@ -829,8 +829,10 @@ taken, and the layout of that RTL is run c0-18.
      - A beat 0 held across a core reset and taken after it, with the rest of its unit never sent, leaves
        the engine mid-unit for good (also on d18f997).
      - low
-     - Stated as a rule: a held beat 0 starts a unit, whose other 255 beats must follow. No RTL change.
-     - Interface description, Decoder return; integration notes, Controller rules
+     - Release 2.5: the first unit read taken after a reset ends a unit that is part way in, whatever
+       started it, so such a unit keeps STATUS.IDLE at 0 only until that read.
+     - Interface description, Decoder return; ``remains_beat_zero`` cases ``held_0_to_99`` and
+       ``held_0_to_254``
    * - G9
      - A whole unit from before the reset on a tag that a new read has taken, with a good CRC, is copied
        (also before the change).

@@ -11,11 +11,17 @@ and ``pdn.tcl`` builds the power grid. ``checks/floorplan_check.tcl`` holds a pl
 this page.
 
 C0's layout is placed and routed from the RTL without the return framing mend, which gives release 2.3's
-layout (run c0-16) byte for byte, and ``flow/scripts/framing_eco.tcl`` then adds the mend to the routed
-layout: an and3b among the issuer's descriptor register and the ready port's buffer in the north forms
-the unit read taken, an or3 takes the place of the OR2 in front of the framed register in the south
-pocket, and only their seven nets are routed, before the repair of the routed layout. A fresh placement of the mended RTL left three gcell
-edges over in the south pocket (run c0-17a), for the reason given under Open items.
+layout (run c0-16) byte for byte. Two ECOs then add the mend to the routed layout, before the repair of
+the routed layout. ``flow/scripts/framing_eco.tcl`` puts an and3b among the issuer's descriptor register
+and the ready port's buffer in the north, which forms the unit read taken, and an or3 in place of the OR2
+in front of the framed register in the south pocket, and routes their seven nets.
+``flow/scripts/restart_eco.tcl`` adds the read_seen scan flop beside framed, after it in scan chain 2,
+and 15 gates. A nand2b beside it gives the restart, active low. A nor2b takes the place of the inverter at
+the root of the taken beat's tree near the south pins, an and2 clears each fill position bit, an o21a
+empties each slot that is filling, and an and2 and a nand2b at the roots of the CRC's two select trees
+load its start value. It routes 38 nets, and the router moved seven neighbouring nets to make room (run
+c0-19). A fresh placement of the mended RTL left three gcell edges over in the south pocket (run c0-17a),
+for the reason given under Open items.
 
 Layout
 ------
@@ -860,7 +866,7 @@ Open items
 * In A0 and B0 the spare groups are 3.45% of instances (runs route-7 and route-8) against about 2%. They
   cover samples of every row, and 19 of them stand at the heap compare for B0's tie-break. C0 needs no
   cluster, and its 69 groups are the proven least cover of every row at 148.5 um on 60 um windows of every
-  20th row, 2.31% of instances with every logic cell within 148.3 um of a group (runs c0-16 to c0-18).
+  20th row, 2.31% of instances with every logic cell within 148.3 um of a group (runs c0-16 to c0-19).
   Finer windows lower the proven floor only to 66 groups (2.2%), and about 2% would be 60 groups, which
   leaves rows out of reach, so a cover that also reaches the cells added after placement stays near 2.3%
   on this floorplan.

@@ -86,7 +86,7 @@ the strap ends.
 Power by group
 ~~~~~~~~~~~~~~
 
-The workload draws 74.0 mW at tt on C0 of release 2.4 (run c0-18), as on release 2.3's c0-16. It drew
+The workload draws 74.0 mW at tt on C0 of release 2.5 (run c0-19), as on release 2.3's c0-16. It drew
 73.5 mW on release 2.2's c0-15 and 73.9 mW on release 2.1's c0-14, against 88.9 mW on A0 (route-8). ``make
 power-breakdown`` divides a sign-off run's power by group. It charges each memory clock pin the Liberty's
 energy per edge times its edge rate, and the memory allowance is the 3 mW a memory that the limits add.
@@ -99,7 +99,7 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - C0, c0-14 (mW)
      - C0, c0-15 (mW)
      - C0, c0-16 (mW)
-     - C0, c0-18 (mW)
+     - C0, c0-19 (mW)
    * - Memory clock pins
      - 26.29
      - 13.06
@@ -147,13 +147,13 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - 13.93
      - 13.38
      - 14.19
-     - 14.19
+     - 14.20
    * - Logic
      - 1.03
      - 1.35
      - 1.30
      - 1.16
-     - 1.16
+     - 1.17
    * - Port buffers
      - 0.94
      - 0.91
@@ -165,7 +165,7 @@ energy per edge times its edge rate, and the memory allowance is the 3 mW a memo
      - 73.95
      - 73.47
      - 74.00
-     - 73.99
+     - 74.01
 
 In A0 every used memory port was clocked on every edge, 2.07 mW a port of a 2 KB bank and 1.44 mW for the
 group map, although the workload selects the heap banks and the group map in 0.04% of cycles, the bitmap
@@ -186,9 +186,8 @@ Release 2.3 (c0-16) draws 0.52 mW more than c0-15. Its scanner has a next-word r
 read-modify-write word, and the read-modify-write words, the word register and the next-word register sit
 behind clock gates of their own. Without those gates the first layout of the release drew 75.70 mW
 (c0-16d), with the clock tree 1.67 mW above c0-15. The repair buffers take 0.81 mW more, since repair now
-works to the memories' sign-off late factor of 2.90, and the clock tree 0.05 mW less. Release 2.4 (c0-18)
-is c0-16 with two gates changed by ECO, and the repair's rework of buffers moved the total by less than 0.01
-mW.
+works to the memories' sign-off late factor of 2.90, and the clock tree 0.05 mW less. Release 2.5 (c0-19)
+is c0-16 with the framing and restart ECOs, a flop and 17 gates, and draws 0.01 mW more.
 
 The memories' power comes from the kit's Liberty, which charges the same energy for every clock edge,
 selected or not, so the saving is the model's. If an unselected edge costs the silicon less, the real saving
@@ -231,7 +230,7 @@ The memories have a typical view only, so every model is an estimate on the path
 is written in a session of its own, from the mission constraints without driving cells, so the fast model
 does not take the slow corner's clock-to-output. ``make views`` checks that: every output's clock-to-output
 delays must fall from the slow model to the typical one and from there to the fast one (on C0, the
-smallest are 5.038, 2.711 and 1.778 ns, run c0-18). The memories' own arcs are derated by 2.90 late and
+smallest are 5.037, 2.711 and 1.777 ns, run c0-19). The memories' own arcs are derated by 2.90 late and
 0.38 early, the corner ratios of the cells beside them with some margin (``make memory-derate``). The model writer leaves out path exceptions with
 ``-through`` or ``-to``, which here are the ``clk``-``pclk`` crossings, so the models are pessimistic on those
 paths. The mode SDCs name internal register clock pins as the budgets' reference, so they hold against the
@@ -241,7 +240,7 @@ Scan
 ----
 
 ``test_mode`` and ``scan_en`` are tied low in mission mode. The eight chains use ``scan_in[7:0]`` and
-``scan_out[7:0]`` and are 582 or 583 flops long (run c0-18), spare flops and the memory gate enables'
+``scan_out[7:0]`` and are 582 to 584 flops long (run c0-19), spare flops and the memory gate enables'
 observation registers included. The ``pclk`` flops sit at the tail of
 one chain behind a lockup latch, so ``scan_out`` of that chain is driven from ``pclk``, and the tester reads
 it only in shift, where both clocks are one. Asynchronous resets are held inactive while ``test_mode`` is
@@ -255,9 +254,10 @@ The engine relies on the controller for the following:
 * After a core reset of the engine alone, the controller flushes every read and bitmap fetch that the
   engine sent before it, and firmware sets CONTROL.FOLD_ENABLE only after that. Late returns and beats are
   dropped by the engine, but a flush is the only guarantee that none lands after a new fold has reused its
-  tag or block. The remains of a unit that the reset cut are dropped only until the engine's first unit
-  read is taken (interface description, Decoder return), and a beat 0 that the decoder holds across the
-  reset starts a unit, whose other 255 beats must follow.
+  tag or block. The remains of a unit that the reset cut must therefore all come before the engine's
+  first unit read is taken, which ends a unit that a held or misnumbered beat 0 started among them
+  (interface description, Decoder return). Until that read, such a unit keeps STATUS.IDLE at 0, and the
+  engine refuses a self-test start.
 * An invalidation is applied by the controller to bitmap beats that it has not yet offered. The engine
   applies it to everything it already holds. A unit in a beat that is offered and not yet taken when the
   invalidation is taken can be read and copied, and the controller refuses its update (interface

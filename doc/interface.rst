@@ -340,11 +340,19 @@ is not the expected one marks the unit failed.
 After power-up and after a core reset the port first drops what is left of a unit that the reset cut.
 Where a unit's first beat is due, each beat whose ``beat`` field is not 0 is accepted, dropped and counted
 nowhere, until a beat numbered 0 is accepted or the engine's first unit read is taken (``rdesc_valid`` and
-``rdesc_ready`` high with ``kind`` 0), whichever comes first. A beat accepted in the cycle of that take is
-still dropped, and bitmap fetches do not end the dropping. From then on every unit is framed, looked up and
-judged, so a first unit whose beat 0 is misnumbered gets a failed record and frees its tag like any other.
-The controller's flush (Reset of one domain alone) keeps the remains of a cut unit ahead of the first unit
-read. A beat 0 held across the reset starts a unit, so the decoder must then deliver the rest of it.
+``rdesc_ready`` high with ``kind`` 0), whichever comes first. Bitmap fetches do not end the dropping. A beat
+numbered 0 among the remains, whether the held beat 0 of the cut unit or a misnumbered later beat, starts a
+unit. The first unit read taken ends any unit that is still part way in. That unit is dropped and counted
+nowhere, and so is the beat accepted in the cycle of the take, whatever its number. From then on every unit
+is framed, looked up and judged, so a first unit whose beat 0 is misnumbered gets a failed record and frees
+its tag like any other. The controller's flush (Reset of one domain alone) keeps the remains of a cut unit
+ahead of the first unit read, so they never cost a unit of the next fold, and they count as one
+UNKNOWN_TAG_UNITS at most, when a held beat 0 starts a unit that then comes whole.
+
+A unit started among the remains and left part way in keeps STATUS.IDLE at 0 until the first unit read is
+taken or the next core reset, so a self-test start is refused until then. For example, remains whose last
+beat is misnumbered 0 leave IDLE at 0 until firmware starts the next fold, and its first unit read ends
+that unit.
 
 At the first beat the engine looks up the tag. The unit is then handled by the first rule that applies:
 
@@ -724,7 +732,9 @@ Reset of one domain alone
        dropped as UNKNOWN_TAG_UNITS (uncounted if beat 0 is misnumbered and comes while remains are
        dropped), late bitmap beats as BITMAP_DROPPED. The decoder can be
        part way through a unit when the reset comes, and a source holds its beat across it. Decoder
-       return gives how the remains of that unit are dropped. An APB access that meets the reset ends as
+       return gives how the remains of that unit are dropped, and how long STATUS.IDLE stays 0 when a
+       beat numbered 0 among them starts a unit. Whole units that follow such a beat are framed from
+       it, so they are counted one for each unit that ends before the first unit read. An APB access that meets the reset ends as
        the APB3 section gives. The pass-through is not affected. Firmware writes FOLD_ENABLE only after
        the controller has flushed every read and bitmap fetch that the engine sent before the reset.
    * - ``presetn`` alone

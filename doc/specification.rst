@@ -132,7 +132,8 @@ core_up takes to show a core reset that began before the response was taken. The
 
 A core reset alone clears the tag table while the decoder may still hold reads. Afterwards every whole
 unit from before the reset finds its tag unallocated and is accepted, dropped and counted, the remains of a
-unit that the reset cut are dropped uncounted (interface description, Reset of one domain alone), and late
+unit that the reset cut are dropped uncounted (interface description, Reset of one domain alone), a unit
+that a beat numbered 0 starts among those remains is dropped when the first unit read is taken, and late
 bitmap beats find no fetch and are dropped. Firmware sets FOLD_ENABLE only after the controller has flushed the engine's reads and bitmap
 fetches. The pass-through has no reset and keeps running.
 
@@ -299,8 +300,9 @@ the trailing-edge registers set by the core reset. Its sign-off counted 13,496 s
 c0-14). Release 2.2 added the 13 gate enable observation registers, for the scan finding of the gate fault
 classes (design review, Memory gate enables by fault class), at commit d2758c3, and its sign-off counted
 13,603 synthesized cells (run c0-15). Release 2.3 mended five faults that simulation showed (14,035 cells,
-run c0-16), and release 2.4 the return framing after a reset (run c0-18), which the layout takes by ECO
-on release 2.3's.
+run c0-16), release 2.4 the return framing after a reset (run c0-18) and release 2.5 the restart of the
+return port at the first unit read after a reset (14,123 cells, run c0-19). The layout takes both by ECO on
+release 2.3's.
 
 The frozen netlist places at 295,782 um2 of standard cells, with scan flops, spares, repair buffers and
 taps (floorplan check on run route-4). At 45%, that needs 657,293 um2 of placeable area. The macros with

@@ -308,3 +308,18 @@ fetch were then framed and lost the fold, which release 2.3 had dropped, and tha
 wrong mends. The framing now starts at the first unit read taken, the test pins the rule with 13 cases and
 six mutants, the ECO builds the unit read taken in the north and checks that no other wire moved, and CI
 proves the final netlist equal to the RTL. Its layout is c0-18.
+
+Release 2.5
+-----------
+
+Release 2.5 mends a case of release 2.4's return framing. After a core reset that cut a unit, a beat of
+its remains with a wrong beat number of 0 started a unit, which the first unit read did not end. The new
+fold's first unit then completed it, every later unit was framed off, and the fold was lost with tags in
+use and the engine busy until the next core reset. The first unit read taken after a reset now empties a
+slot that is filling, starts the fill position and the CRC again and drops the beat of its own cycle. A
+new test of 17 cases fails on release 2.4's RTL, and six wrong restarts are caught.
+
+The change touches the fill position, the slot states, the CRC register and the taken beat's tree, more
+than release 2.4's two gates, and a fresh layout of that smaller change had not routed. C0 keeps c0-16's
+layout, the framing ECO and now a second ECO that adds the read_seen scan flop and 15 gates. The router
+moved seven neighbouring nets to fit them, which the script lists. Its layout is c0-19.

@@ -33,17 +33,17 @@ fold_engine_b0,timed_endpoints,35134
 fold_engine_b0,wire_length_um,3.0546e+06
 fold_engine_c0,bench_cycles_per_unit,259.9
 fold_engine_c0,bench_victim_cycles,8
-fold_engine_c0,cell_area_um2,296959
+fold_engine_c0,cell_area_um2,297196
 fold_engine_c0,core_area_um2,4.48731e+06
 fold_engine_c0,die_area_um2,4.57921e+06
 fold_engine_c0,die_aspect_ratio,1.49238
-fold_engine_c0,excepted_endpoints,1560
+fold_engine_c0,excepted_endpoints,1562
 fold_engine_c0,exceptions,12
-fold_engine_c0,hold_slack_ns,0.127432
+fold_engine_c0,hold_slack_ns,0.127791
 fold_engine_c0,max_delays_ns,63.333
 fold_engine_c0,period_ns,13.333
-fold_engine_c0,power_mw,73.9949
-fold_engine_c0,setup_slack_ns,0.371381
-fold_engine_c0,synth_cells,14039
-fold_engine_c0,timed_endpoints,34948
-fold_engine_c0,wire_length_um,2.99987e+06
+fold_engine_c0,power_mw,74.007
+fold_engine_c0,setup_slack_ns,0.409241
+fold_engine_c0,synth_cells,14123
+fold_engine_c0,timed_endpoints,34956
+fold_engine_c0,wire_length_um,3.00135e+06
