@@ -66,7 +66,9 @@ read after a core reset, taken into C0's layout by a second ECO (run c0-19), wit
 `make views`. C0's whole sign-off ends in SIGNOFF OPEN with 28 checks passed and the die-area goal open,
 so C0 is not signed off. Timing in every mode and corner, the constraint check, the electrical limits,
 routing, DRC, LVS, equivalence, the bench, coverage, mutants, power and drop are closed, and so are the 21
-own checks of C0. What changed from release 2.4:
+own checks of C0. A whole `make signoff` from a clean checkout of commit `b0549e0` (run rel-2.5, 53.7
+minutes) rebuilt the same final DEF and netlist of C0 and the figures above, passed every own check, and
+rebuilt release 1.2 with its recorded figures. What changed from release 2.4:
 
 * After a core reset that cut a unit, a beat of that unit's remains that carried a wrong beat number of 0
   started a unit, which was still part way in when the next fold's first unit came back. It swallowed that
@@ -153,8 +155,8 @@ It runs the front of C0's sign-off (`signoff run signoff/fold_engine_c0.toml --o
 the engine cases, synthesis, the flow through the clock tree, the equivalence check of the placed netlist,
 the early sign-off, the floorplan check, and the final layout with the framing and restart ECOs and the
 equivalence of its netlist with the RTL. `.ci/run` builds in a fresh, empty folder of its own for each
-run. On a fresh clone of commit `2c437eb` with an empty HOME it took 18.1 minutes (10 passed, 0 failed, run
-ci-2.4), while a whole `make signoff` ran beside it, and its final layout was c0-18's byte for byte.
+run. On a fresh clone of commit `b0549e0` with an empty HOME it took 16.5 minutes (10 passed, 0 failed, run
+ci-2.5), while a whole `make signoff` ran beside it, and its final layout was c0-19's byte for byte.
 
 `make signoff` builds C0 from a clean checkout to GDS, runs the whole sign-off and then the own checks,
 and then rebuilds release 1.2 (`make release-1.2`: commit `3264c55` exported into `build/release-1.2/tree`,
